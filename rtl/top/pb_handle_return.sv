@@ -1,0 +1,180 @@
+// Handle build and the two handle queues.
+// The bank choice of each write travels with it to cycle 4, where it picks
+// that bank's write result. The handle is pushed at the end of cycle 4 into
+// the write port's queue, which is an output register (the head) and fifteen
+// entries behind it, so the handle port is driven straight from a register.
+// A push into an empty queue goes straight to the head and is offered in
+// cycle 5.
+//
+// The queue must never overflow, so a port may only take a write while the
+// handles it already owes still fit. We count, per port, the writes taken up
+// to two cycles ago less the handles taken up to two cycles ago, and add the
+// write of last cycle and a possible write in this cycle. Using only
+// registered terms keeps the pins out of this count, at the cost of one
+// cycle of pessimism on pops.
+module pb_handle_return #(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [1:0][NUM_BANKS-1:0]     write_select,
+  input  logic [1:0][1:0]               beat_len,
+  input  logic [1:0]                    write_taken,
+  input  logic [1:0]                    write_ready,
+  output logic [1:0]                    handle_room,
+
+  input  logic [NUM_BANKS-1:0]          ba_valid,
+  input  logic [NUM_BANKS-1:0][7:0]     ba_row,
+  input  logic [NUM_BANKS-1:0][2:0]     ba_slot,
+
+  output logic                          hd0_valid,
+  output logic [31:0]                   hd0_handle,
+  input  logic                          hd0_ready,
+  output logic                          hd1_valid,
+  output logic [31:0]                   hd1_handle,
+  input  logic                          hd1_ready
+);
+
+  localparam int QUEUE_DEPTH = 16;
+
+  typedef struct packed {
+    logic [1:0] count;
+    logic [2:0] slot;
+    logic [7:0] row;
+    logic [2:0] bank;
+  } handle_t;
+
+  // Bank choice and length to cycle 4
+  logic [1:0][NUM_BANKS-1:0] select_stage3;
+  logic [1:0][NUM_BANKS-1:0] select_stage4;
+  logic [1:0][1:0]           len_stage3;
+  logic [1:0][1:0]           len_stage4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_stage3 <= '0;
+      select_stage4 <= '0;
+    end else begin
+      select_stage3 <= write_select;
+      select_stage4 <= select_stage3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    len_stage3 <= beat_len;
+    len_stage4 <= len_stage3;
+  end
+
+  // Handle build in cycle 4
+  logic [1:0]          push;
+  handle_t [1:0]       push_handle;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      push[port]              = |select_stage4[port];
+      push_handle[port]       = '0;
+      push_handle[port].count = len_stage4[port];
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (select_stage4[port][bank]) begin
+          push_handle[port].bank = push_handle[port].bank | 3'(bank);
+          push_handle[port].row  = push_handle[port].row | ba_row[bank];
+          push_handle[port].slot = push_handle[port].slot | ba_slot[bank];
+        end
+      end
+    end
+  end
+
+  // Handle queues
+  logic [1:0]    handle_ready;
+  logic [1:0]    head_valid;
+  handle_t [1:0] head;
+
+  assign handle_ready = {hd1_ready, hd0_ready};
+  assign hd0_valid    = head_valid[0];
+  assign hd1_valid    = head_valid[1];
+  assign hd0_handle   = {16'd0, head[0]};
+  assign hd1_handle   = {16'd0, head[1]};
+
+  for (genvar port = 0; port < 2; port++) begin : g_queue
+    handle_t    entry [QUEUE_DEPTH-1];
+    handle_t    head_entry;
+    logic       head_entry_valid;
+    logic [3:0] write_pointer;
+    logic [3:0] read_pointer;
+    logic [3:0] stored;
+    logic       pop;
+    logic       head_free;
+    logic       refill;
+    logic       bypass;
+    logic       store;
+
+    assign pop       = head_entry_valid & handle_ready[port];
+    assign head_free = ~head_entry_valid | pop;
+    assign refill    = head_free & (stored != 4'd0);
+    assign bypass    = head_free & (stored == 4'd0) & push[port];
+    assign store     = push[port] & ~bypass;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_entry_valid <= 1'b0;
+        head_entry       <= '0;
+        write_pointer    <= 4'd0;
+        read_pointer     <= 4'd0;
+        stored           <= 4'd0;
+      end else begin
+        if (refill) begin
+          head_entry <= entry[read_pointer];
+        end else if (bypass) begin
+          head_entry <= push_handle[port];
+        end
+        if (head_free) begin
+          head_entry_valid <= refill | bypass;
+        end
+        if (store) begin
+          write_pointer <= (write_pointer == 4'(QUEUE_DEPTH - 2)) ? 4'd0 : write_pointer + 4'd1;
+        end
+        if (refill) begin
+          read_pointer <= (read_pointer == 4'(QUEUE_DEPTH - 2)) ? 4'd0 : read_pointer + 4'd1;
+        end
+        stored <= stored + {3'd0, store} - {3'd0, refill};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (store) begin
+        entry[write_pointer] <= push_handle[port];
+      end
+    end
+
+    assign head_valid[port] = head_entry_valid;
+    assign head[port]       = head_entry;
+
+    // Room for one more write, counted from registers only
+    logic [4:0] owed;
+    logic [4:0] owed_next;
+    logic       popped;
+
+    assign owed_next = owed + {4'd0, write_taken[port]} - {4'd0, popped};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed   <= 5'd0;
+        popped <= 1'b0;
+      end else begin
+        owed   <= owed_next;
+        popped <= pop;
+      end
+    end
+
+    assign handle_room[port] = owed_next + {4'd0, write_ready[port]} < 5'(QUEUE_DEPTH);
+
+    a_queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+      !(store && stored == 4'(QUEUE_DEPTH - 1) && !refill));
+  end
+
+  // Every write result belongs to a write the steer sent
+  a_write_result_expected: assert property (@(posedge clk) disable iff (!rst_n)
+    ba_valid == (select_stage4[0] | select_stage4[1]));
+
+endmodule

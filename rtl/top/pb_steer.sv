@@ -1,0 +1,150 @@
+// Write readies and the bank choice for each write beat.
+// Every cycle we register the banks' eligible flags as a snapshot. The write
+// readies are computed from that snapshot, and the same snapshot travels along
+// with the beats it let in, so that in cycle 1 the steer chooses from exactly
+// the banks the readies counted. The choice takes two different eligible banks
+// that no read of cycle 1 uses, preferring the banks with more free rows.
+//
+// The free-row ranking is a pairwise comparison matrix built from registered
+// free-row counts and registered again, so in cycle 1 the steer only masks the
+// matrix with the allowed banks. It lags the banks by two cycles, which is fine
+// for a preference. Ties go to the lower bank number.
+module pb_steer #(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [NUM_BANKS-1:0]          bank_eligible,
+  input  logic [NUM_BANKS-1:0][8:0]     bank_free_rows,
+  input  logic [1:0]                    handle_room,
+  input  logic [1:0]                    write_taken,
+  input  logic [NUM_BANKS-1:0]          read_banks,
+
+  output logic [1:0]                    write_ready,
+  output logic [1:0][NUM_BANKS-1:0]     write_select,
+  output logic [NUM_BANKS-1:0]          eligible,
+  output logic [NUM_BANKS-1:0][8:0]     free_rows
+);
+
+  // Snapshot of the eligible flags
+  logic [NUM_BANKS-1:0] snapshot_take;
+  logic [NUM_BANKS-1:0] snapshot_steer;
+
+  always_ff @(posedge clk) begin
+    eligible       <= bank_eligible;
+    snapshot_take  <= eligible;
+    snapshot_steer <= snapshot_take;
+  end
+
+  // Write readies
+  logic [3:0] eligible_count;
+  logic       four_eligible;
+  logic       three_eligible;
+  logic       turn;
+
+  always_comb begin
+    eligible_count = 4'd0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      eligible_count = eligible_count + {3'd0, eligible[bank]};
+    end
+  end
+
+  assign four_eligible  = eligible_count >= 4'd4;
+  assign three_eligible = eligible_count == 4'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn        <= 1'b0;
+      write_ready <= 2'b00;
+    end else begin
+      turn           <= turn ^ three_eligible;
+      write_ready[0] <= handle_room[0] & (four_eligible | (three_eligible & ~turn));
+      write_ready[1] <= handle_room[1] & (four_eligible | (three_eligible & turn));
+    end
+  end
+
+  // Free-row ranking, one bit per pair of banks, set when the lower-numbered
+  // bank of the pair ranks first
+  localparam int PAIRS = NUM_BANKS * (NUM_BANKS - 1) / 2;
+
+  function automatic int pair(input int low, input int high);
+    return low * NUM_BANKS - low * (low + 1) / 2 + high - low - 1;
+  endfunction
+
+  logic [PAIRS-1:0] lower_ahead;
+
+  always_ff @(posedge clk) begin
+    free_rows <= bank_free_rows;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int low = 0; low < NUM_BANKS; low++) begin
+      for (int high = low + 1; high < NUM_BANKS; high++) begin
+        lower_ahead[pair(low, high)] <= free_rows[low] >= free_rows[high];
+      end
+    end
+  end
+
+  // Bank choice in cycle 1
+  logic [NUM_BANKS-1:0]                allowed;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] rivals;
+  logic [NUM_BANKS-1:0]                first_choice;
+  logic [NUM_BANKS-1:0]                second_choice;
+  logic [1:0][NUM_BANKS-1:0]           select;
+
+  function automatic logic exactly_one(input logic [NUM_BANKS-1:0] bits);
+    logic seen;
+    logic twice;
+    seen  = 1'b0;
+    twice = 1'b0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      twice = twice | (seen & bits[bank]);
+      seen  = seen | bits[bank];
+    end
+    return seen & ~twice;
+  endfunction
+
+  assign allowed = snapshot_steer & ~read_banks;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int other = 0; other < NUM_BANKS; other++) begin
+        if (other < bank) begin
+          rivals[bank][other] = allowed[other] & lower_ahead[pair(other, bank)];
+        end else if (other > bank) begin
+          rivals[bank][other] = allowed[other] & ~lower_ahead[pair(bank, other)];
+        end else begin
+          rivals[bank][other] = 1'b0;
+        end
+      end
+      first_choice[bank]  = allowed[bank] & ~|rivals[bank];
+      second_choice[bank] = allowed[bank] & exactly_one(rivals[bank]);
+    end
+  end
+
+  assign select[0] = write_taken[0] ? first_choice : '0;
+  assign select[1] = write_taken[1] ? (write_taken[0] ? second_choice : first_choice) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= '0;
+    end else begin
+      write_select <= select;
+    end
+  end
+
+  // Invariants
+  a_write_eligible: assert property (@(posedge clk) disable iff (!rst_n)
+    ((select[0] | select[1]) & ~snapshot_steer) == '0);
+
+  a_write_not_read: assert property (@(posedge clk) disable iff (!rst_n)
+    ((select[0] | select[1]) & read_banks) == '0);
+
+  a_write_banks_differ: assert property (@(posedge clk) disable iff (!rst_n)
+    (select[0] & select[1]) == '0);
+
+  a_write_has_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    (write_taken[0] -> select[0] != '0) && (write_taken[1] -> select[1] != '0));
+
+endmodule
