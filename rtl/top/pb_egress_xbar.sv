@@ -1,0 +1,211 @@
+// Read crossbar from the banks to the two read ports.
+// Each read port collects its beats over two AND-OR chains, one from the banks
+// west of its pins and one from those east of them, and each chain ends in its
+// own register beside the port (cycle 5). The read port register ORs the two
+// halves (cycle 6), so every bank's beat passes exactly one crossbar register.
+// The bank select of every read is carried from the request bus down to the
+// chains, and a per-port copy of the valid and the half drives the clock gates.
+//
+// A gated register here must go back to zero after its beat, because the read
+// port ORs the halves. Its enable therefore stays on for one cycle after each
+// load, and the flag that does this resets to one so that the registers are
+// cleared during reset.
+module pb_egress_xbar #(
+  parameter int NUM_BANKS = 8,
+  parameter int RD0_SPLIT = 2,
+  parameter int RD1_SPLIT = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  input  logic [1:0]                    issue_valid,
+  input  logic [1:0][2:0]               issue_bank,
+  input  logic [NUM_BANKS-1:0][1:0]     issue_select,
+
+  input  logic [NUM_BANKS-1:0]          bd_valid,
+  input  logic [NUM_BANKS-1:0][551:0]   bd_data,
+  input  logic [NUM_BANKS-1:0]          bd_parity_error,
+  input  logic [NUM_BANKS-1:0]          bd_bad_handle,
+
+  output logic                          rd0_valid,
+  output logic [551:0]                  rd0_data,
+  output logic                          rd1_valid,
+  output logic [551:0]                  rd1_data,
+  output logic [1:0]                    read_parity_error,
+  output logic [1:0]                    read_bad_handle
+);
+
+  typedef struct packed {
+    logic         bad_handle;
+    logic         parity_error;
+    logic [551:0] data;
+  } beat_t;
+
+  // Bank selects to cycle 5
+  logic [NUM_BANKS-1:0][1:0] select_stage3;
+  logic [NUM_BANKS-1:0][1:0] select_stage4;
+  logic [NUM_BANKS-1:0][1:0] select_stage5;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_stage3 <= '0;
+      select_stage4 <= '0;
+      select_stage5 <= '0;
+    end else begin
+      select_stage3 <= issue_select;
+      select_stage4 <= select_stage3;
+      select_stage5 <= select_stage4;
+    end
+  end
+
+  // Bank beats with their flags
+  beat_t [NUM_BANKS-1:0] bank_beat;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_beat[bank] = {bd_bad_handle[bank], bd_parity_error[bank], bd_data[bank]};
+    end
+  end
+
+  // One read port per generate block
+  logic [1:0]        port_valid;
+  beat_t [1:0]       port_beat;
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    localparam int EAST_FIRST = (port == 0) ? RD0_SPLIT : RD1_SPLIT;
+
+    // Valid and half of each read to cycle 6
+    logic [3:0] valid_stage;
+    logic [2:0] east_stage;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_stage <= 4'd0;
+      end else begin
+        valid_stage <= {valid_stage[2:0], issue_valid[port]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      east_stage <= {east_stage[1:0], int'(issue_bank[port]) >= EAST_FIRST};
+    end
+
+    // AND-OR chains, each running toward the port
+    beat_t west_chain;
+    beat_t east_chain;
+
+    always_comb begin
+      west_chain = '0;
+      for (int bank = 0; bank < EAST_FIRST; bank++) begin
+        west_chain = west_chain | (select_stage5[bank][port] ? bank_beat[bank] : '0);
+      end
+      east_chain = '0;
+      for (int bank = NUM_BANKS - 1; bank >= EAST_FIRST; bank--) begin
+        east_chain = east_chain | (select_stage5[bank][port] ? bank_beat[bank] : '0);
+      end
+    end
+
+    // Crossbar registers
+    logic  west_load;
+    logic  east_load;
+    logic  west_flush;
+    logic  east_flush;
+    logic  west_clk;
+    logic  east_clk;
+    beat_t west_beat;
+    beat_t east_beat;
+
+    assign west_load = valid_stage[2] & ~east_stage[2];
+    assign east_load = valid_stage[2] & east_stage[2];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        west_flush <= 1'b1;
+        east_flush <= 1'b1;
+      end else begin
+        west_flush <= west_load;
+        east_flush <= east_load;
+      end
+    end
+
+    pb_clock_gate u_west_gate (
+      .clk       (clk),
+      .enable    (west_load | west_flush),
+      .scan_en   (scan_en),
+      .gated_clk (west_clk)
+    );
+
+    pb_clock_gate u_east_gate (
+      .clk       (clk),
+      .enable    (east_load | east_flush),
+      .scan_en   (scan_en),
+      .gated_clk (east_clk)
+    );
+
+    always_ff @(posedge west_clk) begin
+      west_beat <= west_chain;
+    end
+
+    always_ff @(posedge east_clk) begin
+      east_beat <= east_chain;
+    end
+
+    // Read port register
+    logic  out_flush;
+    logic  out_clk;
+    logic  out_valid;
+    beat_t out_beat;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_flush <= 1'b1;
+        out_valid <= 1'b0;
+      end else begin
+        out_flush <= valid_stage[3];
+        out_valid <= valid_stage[3];
+      end
+    end
+
+    pb_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (valid_stage[3] | out_flush),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_beat <= west_beat | east_beat;
+    end
+
+    assign port_valid[port] = out_valid;
+    assign port_beat[port]  = out_beat;
+  end
+
+  assign rd0_valid            = port_valid[0];
+  assign rd0_data             = port_beat[0].data;
+  assign rd1_valid            = port_valid[1];
+  assign rd1_data             = port_beat[1].data;
+  assign read_parity_error[0] = port_beat[0].parity_error;
+  assign read_parity_error[1] = port_beat[1].parity_error;
+  assign read_bad_handle[0]   = port_beat[0].bad_handle;
+  assign read_bad_handle[1]   = port_beat[1].bad_handle;
+
+  // Invariants
+  logic [NUM_BANKS-1:0] expected_beat;
+  logic [NUM_BANKS-1:0] both_ports;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      expected_beat[bank] = |select_stage5[bank];
+      both_ports[bank]    = &select_stage5[bank];
+    end
+  end
+
+  a_beat_expected: assert property (@(posedge clk) disable iff (!rst_n)
+    bd_valid == expected_beat);
+
+  a_beat_one_port: assert property (@(posedge clk) disable iff (!rst_n)
+    both_ports == '0);
+
+endmodule
