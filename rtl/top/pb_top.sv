@@ -1,0 +1,302 @@
+// Firecrest-PB top: port logic, steering, crossbar and the bank row.
+module pb_top #(
+  parameter int NUM_BANKS = 8,
+  parameter int RD0_SPLIT = 2,
+  parameter int RD1_SPLIT = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       sens_clk,
+  input  logic                       sens_rst_n,
+
+  input  logic                       wr0_valid,
+  output logic                       wr0_ready,
+  input  logic [551:0]               wr0_data,
+  input  logic                       wr1_valid,
+  output logic                       wr1_ready,
+  input  logic [551:0]               wr1_data,
+
+  output logic                       hd0_valid,
+  input  logic                       hd0_ready,
+  output logic [31:0]                hd0_handle,
+  output logic                       hd1_valid,
+  input  logic                       hd1_ready,
+  output logic [31:0]                hd1_handle,
+
+  input  logic                       rq0_valid,
+  output logic                       rq0_ready,
+  input  logic [31:0]                rq0_handle,
+  input  logic                       rq1_valid,
+  output logic                       rq1_ready,
+  input  logic [31:0]                rq1_handle,
+
+  output logic                       rd0_valid,
+  output logic [551:0]               rd0_data,
+  output logic                       rd1_valid,
+  output logic [551:0]               rd1_data,
+
+  input  logic                       reg_req,
+  input  logic                       reg_write,
+  input  logic [7:0]                 reg_addr,
+  input  logic [31:0]                reg_wdata,
+  output logic                       reg_ack,
+  output logic [31:0]                reg_rdata,
+
+  input  logic                       scan_en,
+  input  logic [4*NUM_BANKS+8:0]     scan_in,
+  output logic [4*NUM_BANKS+8:0]     scan_out
+);
+
+  // Write ports
+  logic [1:0]            write_ready;
+  logic [1:0]            write_taken;
+  logic [1:0][511:0]     beat_data;
+  logic [1:0][31:0]      beat_meta;
+  logic [1:0][1:0]       beat_len;
+  logic [1:0]            ingress_parity_error;
+
+  assign wr0_ready = write_ready[0];
+  assign wr1_ready = write_ready[1];
+
+  pb_ingress u_ingress0 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .wr_valid     (wr0_valid),
+    .wr_ready     (write_ready[0]),
+    .wr_data      (wr0_data),
+    .taken        (write_taken[0]),
+    .beat_data    (beat_data[0]),
+    .beat_meta    (beat_meta[0]),
+    .beat_len     (beat_len[0]),
+    .parity_error (ingress_parity_error[0])
+  );
+
+  pb_ingress u_ingress1 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .wr_valid     (wr1_valid),
+    .wr_ready     (write_ready[1]),
+    .wr_data      (wr1_data),
+    .taken        (write_taken[1]),
+    .beat_data    (beat_data[1]),
+    .beat_meta    (beat_meta[1]),
+    .beat_len     (beat_len[1]),
+    .parity_error (ingress_parity_error[1])
+  );
+
+  // Bank ports
+  logic [NUM_BANKS-1:0]            bw_valid;
+  logic [NUM_BANKS-1:0][511:0]     bw_data;
+  logic [NUM_BANKS-1:0][31:0]      bw_meta;
+  logic [NUM_BANKS-1:0][1:0]       bw_len;
+  logic [NUM_BANKS-1:0]            ba_valid;
+  logic [NUM_BANKS-1:0][7:0]       ba_row;
+  logic [NUM_BANKS-1:0][2:0]       ba_slot;
+  logic [NUM_BANKS-1:0]            br_valid;
+  logic [NUM_BANKS-1:0][7:0]       br_row;
+  logic [NUM_BANKS-1:0][2:0]       br_slot;
+  logic [NUM_BANKS-1:0][1:0]       br_len;
+  logic [NUM_BANKS-1:0]            bd_valid;
+  logic [NUM_BANKS-1:0][551:0]     bd_data;
+  logic [NUM_BANKS-1:0]            bd_parity_error;
+  logic [NUM_BANKS-1:0]            bd_bad_handle;
+  logic [NUM_BANKS-1:0][8:0]       bs_free_rows;
+  logic [NUM_BANKS-1:0]            bs_eligible;
+
+  // Steering
+  logic [1:0]                      handle_room;
+  logic [NUM_BANKS-1:0]            read_banks;
+  logic [1:0][NUM_BANKS-1:0]       write_select;
+  logic [NUM_BANKS-1:0]            eligible;
+  logic [NUM_BANKS-1:0][8:0]       free_rows;
+
+  pb_steer #(.NUM_BANKS(NUM_BANKS)) u_steer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .bank_eligible  (bs_eligible),
+    .bank_free_rows (bs_free_rows),
+    .handle_room    (handle_room),
+    .write_taken    (write_taken),
+    .read_banks     (read_banks),
+    .write_ready    (write_ready),
+    .write_select   (write_select),
+    .eligible       (eligible),
+    .free_rows      (free_rows)
+  );
+
+  pb_write_bus #(.NUM_BANKS(NUM_BANKS)) u_write_bus (
+    .write_select (write_select),
+    .beat_data    (beat_data),
+    .beat_meta    (beat_meta),
+    .beat_len     (beat_len),
+    .bw_valid     (bw_valid),
+    .bw_data      (bw_data),
+    .bw_meta      (bw_meta),
+    .bw_len       (bw_len)
+  );
+
+  pb_handle_return #(.NUM_BANKS(NUM_BANKS)) u_handle_return (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .write_select (write_select),
+    .beat_len     (beat_len),
+    .write_taken  (write_taken),
+    .write_ready  (write_ready),
+    .handle_room  (handle_room),
+    .ba_valid     (ba_valid),
+    .ba_row       (ba_row),
+    .ba_slot      (ba_slot),
+    .hd0_valid    (hd0_valid),
+    .hd0_handle   (hd0_handle),
+    .hd0_ready    (hd0_ready),
+    .hd1_valid    (hd1_valid),
+    .hd1_handle   (hd1_handle),
+    .hd1_ready    (hd1_ready)
+  );
+
+  // Read requests
+  logic                            held_request;
+  logic [1:0]                      issue_valid;
+  logic [1:0][2:0]                 issue_bank;
+  logic [NUM_BANKS-1:0][1:0]       issue_select;
+
+  pb_read_issue #(.NUM_BANKS(NUM_BANKS)) u_read_issue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rq0_valid    (rq0_valid),
+    .rq0_handle   (rq0_handle),
+    .rq0_ready    (rq0_ready),
+    .rq1_valid    (rq1_valid),
+    .rq1_handle   (rq1_handle),
+    .rq1_ready    (rq1_ready),
+    .read_banks   (read_banks),
+    .held         (held_request),
+    .issue_valid  (issue_valid),
+    .issue_bank   (issue_bank),
+    .issue_select (issue_select),
+    .br_valid     (br_valid),
+    .br_row       (br_row),
+    .br_slot      (br_slot),
+    .br_len       (br_len)
+  );
+
+  // Read data
+  logic [1:0]                      read_parity_error;
+  logic [1:0]                      read_bad_handle;
+
+  pb_egress_xbar #(
+    .NUM_BANKS (NUM_BANKS),
+    .RD0_SPLIT (RD0_SPLIT),
+    .RD1_SPLIT (RD1_SPLIT)
+  ) u_egress_xbar (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .issue_valid       (issue_valid),
+    .issue_bank        (issue_bank),
+    .issue_select      (issue_select),
+    .bd_valid          (bd_valid),
+    .bd_data           (bd_data),
+    .bd_parity_error   (bd_parity_error),
+    .bd_bad_handle     (bd_bad_handle),
+    .rd0_valid         (rd0_valid),
+    .rd0_data          (rd0_data),
+    .rd1_valid         (rd1_valid),
+    .rd1_data          (rd1_data),
+    .read_parity_error (read_parity_error),
+    .read_bad_handle   (read_bad_handle)
+  );
+
+  // Sensor
+  logic [9:0] temp_code;
+  logic [9:0] volt_code;
+  logic [9:0] sensor_temp;
+  logic [9:0] sensor_volt;
+  logic       sensor_valid;
+
+  pvt_sensor u_sensor (
+    .clk       (sens_clk),
+    .temp_code (temp_code),
+    .volt_code (volt_code)
+  );
+
+  pb_sensor_if u_sensor_if (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sens_clk     (sens_clk),
+    .sens_rst_n   (sens_rst_n),
+    .temp_code    (temp_code),
+    .volt_code    (volt_code),
+    .sensor_temp  (sensor_temp),
+    .sensor_volt  (sensor_volt),
+    .sensor_valid (sensor_valid)
+  );
+
+  // Registers
+  pb_regs #(.NUM_BANKS(NUM_BANKS)) u_regs (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .reg_req              (reg_req),
+    .reg_write            (reg_write),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_rdata            (reg_rdata),
+    .write_beat           (write_taken),
+    .ingress_parity_error (ingress_parity_error),
+    .read_beat            ({rd1_valid, rd0_valid}),
+    .read_parity_error    (read_parity_error),
+    .read_bad_handle      (read_bad_handle),
+    .held_request         (held_request),
+    .eligible             (eligible),
+    .free_rows            (free_rows),
+    .sensor_temp          (sensor_temp),
+    .sensor_volt          (sensor_volt),
+    .sensor_valid         (sensor_valid)
+  );
+
+  // Bank row
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    pb_bank u_bank (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .scan_in         (scan_in[4*bank +: 4]),
+      .scan_out        (scan_out[4*bank +: 4]),
+      .bw_valid        (bw_valid[bank]),
+      .bw_data         (bw_data[bank]),
+      .bw_meta         (bw_meta[bank]),
+      .bw_len          (bw_len[bank]),
+      .ba_valid        (ba_valid[bank]),
+      .ba_row          (ba_row[bank]),
+      .ba_slot         (ba_slot[bank]),
+      .br_valid        (br_valid[bank]),
+      .br_row          (br_row[bank]),
+      .br_slot         (br_slot[bank]),
+      .br_len          (br_len[bank]),
+      .bd_valid        (bd_valid[bank]),
+      .bd_data         (bd_data[bank]),
+      .bd_parity_error (bd_parity_error[bank]),
+      .bd_bad_handle   (bd_bad_handle[bank]),
+      .bs_free_rows    (bs_free_rows[bank]),
+      .bs_eligible     (bs_eligible[bank])
+    );
+  end
+
+  // Top scan chains, eight in clk and one in sens_clk, are stitched by the
+  // flow after synthesis. Their inputs are not read here and their outputs
+  // stay at zero until then.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] top_scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign top_scan_in                  = scan_in[4*NUM_BANKS +: 9];
+  assign scan_out[4*NUM_BANKS +: 9]   = 9'd0;
+
+  // A bank never takes a read and a write in one cycle
+  a_bank_read_or_write: assert property (@(posedge clk) disable iff (!rst_n)
+    (bw_valid & br_valid) == '0);
+
+endmodule
