@@ -1,0 +1,119 @@
+# Tool commands of the stages: gatesyn for synthesis, laypnr inside
+# OpenROAD-flow-scripts for layout, eqcheck for equivalence.
+
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= /usr/local/bin/laypnr
+EQUIV_TOOL ?= eqcheck
+SYNTH_SCRIPT := tools/synth.tcl
+
+FLOW_SETTINGS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1)
+
+# Cells kept out of the netlist: the platform's list, flops without a scan
+# twin, latches, and scan flops and clock gates, which come only from the
+# RTL's wrappers and the scan swap.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+FLOW_DONT_USE := $(SYNTH_DONT_USE) ICG*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+  WORK_HOME=$(abspath $(BUILD)) \
+  RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(LOGS)) \
+  REPORTS_DIR=$(abspath $(REPORTS)) OBJECTS_DIR=$(abspath $(BUILD)/objects) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# $(call orfs,targets,log): run flow steps, keep their output in a log
+orfs = @$(ORFS) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+
+define RUN_synth
+@test -f $(DESIGN_JSON)
+@mkdir -p $(SYNTH_DIR)
+@DESIGN_NAME=$(DESIGN_NAME) SYNTH_FILES='$(RTL_FILES)' SYNTH_LIBS='$(SLOW_LIBS)' \
+  SYNTH_SDC=$(LEVEL_SDC) SYNTH_OUT=$(SYNTH_DIR) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  NUM_CORES=$(NUM_CORES) $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 \
+  || { tail -40 $(LOGS)/synth.log; exit 1; }
+@cp $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/1_2_yosys.v
+@echo 'source $(LEVEL_SDC)' > $(RESULTS)/1_2_yosys.sdc
+$(call orfs,do-1_synth,1_synth)
+endef
+
+define RUN_floorplan
+$(call orfs,do-floorplan,2_floorplan)
+endef
+
+define RUN_gplace
+$(call orfs,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_gplace)
+endef
+
+define RUN_place
+$(call orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place)
+endef
+
+define RUN_cts
+$(call orfs,do-cts,4_cts)
+endef
+
+define RUN_grt
+$(call orfs,do-5_1_grt,5_1_grt)
+endef
+
+define RUN_route
+$(call orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
+endef
+
+define RUN_finish
+$(call orfs,do-finish do-gds,6_finish)
+endef
+
+# One Liberty view per corner, each in a session of its own, from the
+# functional constraints without their driving cells.
+ABSTRACT_DIR := $(BUILD)/abstract
+
+define RUN_abstract
+@mkdir -p $(ABSTRACT_DIR)
+@sed '/set_driving_cell/d' $(firstword $(MODE_SDC_FILES)) > $(ABSTRACT_DIR)/$(DESIGN_NAME)_abstract.sdc
+@for corner in slow fast; do \
+  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(ABSTRACT_DIR)) RESULTS_DIR=$(abspath $(RESULTS)) \
+  $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(NUM_CORES) flow/common/abstract.tcl \
+    > $(LOGS)/abstract_$$corner.log 2>&1 || { tail -40 $(LOGS)/abstract_$$corner.log; exit 1; }; \
+done
+endef
+
+# Equivalence of the netlist placed by gplace with the RTL, scan held off.
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down.
+EQUIV_DIR := $(BUILD)/eqcheck
+
+.PHONY: eqcheck
+eqcheck: gplace
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1 \
+	  || { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
+	EQUIV_ODB=$(abspath $(RESULTS))/3_3_place_gp.odb EQUIV_NETLIST=$(abspath $(EQUIV_DIR))/in/net.v \
+	  $(LAYOUT_TOOL) -no_init -no_splash -exit flow/common/write_netlist.tcl > $(LOGS)/eqcheck_netlist.log 2>&1 \
+	  || { tail -20 $(LOGS)/eqcheck_netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['TAPCELL*']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee eqcheck.log
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
