@@ -98,6 +98,7 @@ module pb_handle_return #(
 
   for (genvar port = 0; port < 2; port++) begin : g_queue
     handle_t    entry [QUEUE_DEPTH-1];
+    handle_t    next_entry;
     handle_t    head_entry;
     logic       head_entry_valid;
     logic [3:0] write_pointer;
@@ -124,7 +125,7 @@ module pb_handle_return #(
         stored           <= 4'd0;
       end else begin
         if (refill) begin
-          head_entry <= entry[read_pointer];
+          head_entry <= next_entry;
         end else if (bypass) begin
           head_entry <= push_handle[port];
         end
@@ -141,9 +142,23 @@ module pb_handle_return #(
       end
     end
 
+    // Every push is written at the write pointer, which only moves on a store.
+    // A bypassed push is written too, into a free entry, which keeps hd_ready
+    // out of the entries' enables.
     always_ff @(posedge clk) begin
-      if (store) begin
-        entry[write_pointer] <= push_handle[port];
+      for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
+        if (push[port] && int'(write_pointer) == index) begin
+          entry[index] <= push_handle[port];
+        end
+      end
+    end
+
+    always_comb begin
+      next_entry = entry[0];
+      for (int index = 1; index < QUEUE_DEPTH - 1; index++) begin
+        if (int'(read_pointer) == index) begin
+          next_entry = entry[index];
+        end
       end
     end
 
