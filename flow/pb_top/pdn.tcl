@@ -1,0 +1,63 @@
+# Top power grid: rails and straps up to M7, bump mesh on M8 and M9, sensor supply
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pvt_sensor"} {
+    set sensor $inst
+  }
+}
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SENSOR -pin_pattern {^VDD_SENSOR$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SENSOR
+
+# Standard cell rails and straps
+# M8 and M9 carry VDD and VSS straps 4 um apart, so that each 16 um bump
+# pad covers straps of its own net wherever it stands.
+set mesh_pitch 8.0
+set mesh_offset 1.0
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
+
+# Via rows above M6 are spread to the cut spacing that the rule deck wants.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Banks, whose own grid ends in M6 straps
+define_pdn_grid -name banks -macro -cells pb_bank -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# Sensor
+# VDD_SENSOR takes the places of VDD in the mesh over the keep-out, and the
+# sensor's VSS straps line up with those of the core, so that the join
+# after the grid is a straight extension.
+set core [$block getCoreArea]
+set sensor_box [$sensor getBBox]
+set sensor_x_offset [expr {fmod([ord::dbu_to_microns [$core xMin]] + $mesh_offset \
+  - [ord::dbu_to_microns [$sensor_box xMin]] + 1000 * $mesh_pitch, $mesh_pitch)}]
+set sensor_y_offset [expr {fmod([ord::dbu_to_microns [$core yMin]] + $mesh_offset \
+  - [ord::dbu_to_microns [$sensor_box yMin]] + 1000 * $mesh_pitch, $mesh_pitch)}]
+define_pdn_grid -name sensor -macro -cells pvt_sensor -voltage_domains CORE -grid_over_boundary \
+  -halo {5 5 5 5}
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 1.0 \
+  -nets {VDD_SENSOR VSS}
+add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 2.4 -pitch $mesh_pitch -offset $sensor_y_offset \
+  -nets {VDD_SENSOR VSS}
+add_pdn_stripe -grid sensor -layer M9 -width 1.6 -spacing 2.4 -pitch $mesh_pitch -offset $sensor_x_offset \
+  -nets {VDD_SENSOR VSS}
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
