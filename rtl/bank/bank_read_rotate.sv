@@ -29,46 +29,48 @@ module bank_read_rotate (
   logic [7:0] first_column;
   logic [7:0] last_column;
   logic [3:0] lane_used;
-  logic       good;
-
-  assign good = read_valid & read_good;
 
   always_comb begin
     for (int column = 0; column < 8; column++) begin
-      first_column[column] = good & (read_slot == 3'(column));
-      last_column[column]  = good & (4'(read_slot) + 4'(read_len) == 4'(column));
+      first_column[column] = read_valid & (read_slot == 3'(column));
+      last_column[column]  = read_valid & (4'(read_slot) + 4'(read_len) == 4'(column));
     end
     for (int lane = 0; lane < 4; lane++) begin
-      lane_used[lane] = good & (read_len >= 2'(lane));
+      lane_used[lane] = read_len >= 2'(lane);
     end
   end
 
-  // Cycle 4 registers
+  // Cycle 4 registers. The live check ends late in cycle 3, so only its
+  // result is registered and the decodes are qualified with it here.
   logic       stage_valid;
-  logic       stage_bad;
+  logic       stage_good;
   logic [7:0] stage_first;
   logic [7:0] stage_last;
   logic [7:0] stage_columns;
   logic [3:0] stage_lanes;
   logic [1:0] stage_len;
+  logic [7:0] good_first;
+  logic       stage_bad;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage_valid <= 1'b0;
-      stage_bad   <= 1'b0;
     end else begin
       stage_valid <= read_valid;
-      stage_bad   <= read_valid & ~read_good;
     end
   end
 
   always_ff @(posedge clk) begin
+    stage_good    <= read_good;
     stage_first   <= first_column;
     stage_last    <= last_column;
-    stage_columns <= read_columns & {8{good}};
+    stage_columns <= read_columns;
     stage_lanes   <= lane_used;
     stage_len     <= read_len;
   end
+
+  assign good_first = stage_first & {8{stage_good}};
+  assign stage_bad  = stage_valid & ~stage_good;
 
   // Parity per column
   logic [7:0][7:0] word_parity;
@@ -95,7 +97,7 @@ module bank_read_rotate (
       lane_parity[lane]   = '0;
       lane_mismatch[lane] = 1'b0;
       for (int slot = 0; slot < 8 - lane; slot++) begin
-        select = stage_first[slot] & stage_lanes[lane];
+        select = good_first[slot] & stage_lanes[lane];
         lane_data[lane]     |= {128{select}} & column_data[slot + lane];
         lane_parity[lane]   |= {8{select}} & word_parity[slot + lane];
         lane_mismatch[lane] |= select & mismatch[slot + lane];
@@ -115,8 +117,8 @@ module bank_read_rotate (
     last       = 1'b0;
     last_bytes = '0;
     for (int column = 0; column < 8; column++) begin
-      first      |= stage_first[column] & meta_word[8 * column + 1];
-      last       |= stage_first[column] & meta_word[8 * column + 2];
+      first      |= good_first[column] & meta_word[8 * column + 1];
+      last       |= good_first[column] & meta_word[8 * column + 2];
       last_bytes |= {4{stage_last[column]}} & meta_word[8 * column + 3 +: 4];
     end
   end
@@ -157,7 +159,7 @@ module bank_read_rotate (
       beat_bad_handle   <= 1'b0;
     end else begin
       beat_valid        <= stage_valid;
-      beat_parity_error <= |(stage_columns & mismatch);
+      beat_parity_error <= stage_good & |(stage_columns & mismatch);
       beat_bad_handle   <= stage_bad;
     end
   end
