@@ -1,0 +1,83 @@
+# Top level pb_top, layout settings
+
+FLOW_LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export FLOW_COMMON_DIR := $(abspath $(FLOW_LEVEL_DIR)/../common)
+PROJECT_DIR := $(abspath $(FLOW_LEVEL_DIR)/../..)
+
+export DESIGN_NAME = pb_top
+export DESIGN_NICKNAME = pb_top
+export PLATFORM = asap7
+
+# Libraries
+# The banks come as the abstract of their own run, the sensor as its views.
+# RVT comes first, so flops and clock buffers are RVT.
+BANK_VIEWS := $(PROJECT_DIR)/build/pb_bank/abstract
+SENSOR_VIEWS := $(PROJECT_DIR)/views/pvt_sensor
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/pb_bank_slow.lib $(SENSOR_VIEWS)/pvt_sensor_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/pb_bank_fast.lib $(SENSOR_VIEWS)/pvt_sensor_fast.lib
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/pb_bank.lef $(SENSOR_VIEWS)/pvt_sensor.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/pb_bank_slow.lib $(SENSOR_VIEWS)/pvt_sensor_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pb_bank/results/6_final.gds
+export GDS_ALLOW_EMPTY = pvt_sensor
+
+# Constraints
+export SDC_FILE = $(FLOW_LEVEL_DIR)/pb_top_flow.sdc
+export LEVEL_SDC = $(FLOW_LEVEL_DIR)/pb_top_flow.sdc
+export MODE_SDC_FILES = $(FLOW_LEVEL_DIR)/pb_top_func.sdc $(FLOW_LEVEL_DIR)/pb_top_shift.sdc
+
+# Floorplan
+# Eight 80 um banks, six 2.03 um channels and a sensor column of about
+# 40 um give the core width, and a 2:1 die gives the strip below the
+# 260 um bank row (see the specification, section Top floorplan).
+export DIE_AREA = 0 0 694.98 347.49
+export CORE_AREA = 1.08 1.08 693.90 346.41
+export FOOTPRINT_TCL = $(FLOW_LEVEL_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LEVEL_DIR)/sensor_grid.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins: the neighbours' order west to east on the south edge, each bus with
+# bit 0 first, then the register port, reset, clock and scan on the west
+# edge, and the sensor clock and reset on the north edge at the column
+export PIN_GROUPS = {bottom {wr0_data* wr0_valid wr0_ready}} \
+  {bottom {rd0_data* rd0_valid}} \
+  {bottom {wr1_data* wr1_valid wr1_ready}} \
+  {bottom {rd1_data* rd1_valid}} \
+  {bottom {hd0_handle* hd0_valid hd0_ready}} \
+  {bottom {hd1_handle* hd1_valid hd1_ready}} \
+  {bottom {rq0_handle* rq0_valid rq0_ready}} \
+  {bottom {rq1_handle* rq1_valid rq1_ready}} \
+  {left {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}} \
+  {left {rst_n clk}} \
+  {left {scan_en scan_in* scan_out*}} \
+  {top {sens_clk sens_rst_n}}
+
+# Scan: clock, first port bit and number of chains
+export SCAN_CHAINS = {clk 32 8} {sens_clk 40 1}
+export SCAN_MAX_FLOPS = 1200
+export SCAN_NO_CHAIN_END = *u_sync.sync_first*
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R A Y
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_detail_place.tcl
+
+# Placement
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan and scan targets of the checks
+export CHECK_MACRO_ORIENTATIONS = R0
