@@ -1,4 +1,4 @@
-// Bank partition: input registers, allocator, aligner, meta words, SRAMs and read rotator
+// Bank partition of the packet buffer
 module pb_bank (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,7 +26,8 @@ module pb_bank (
   output logic         bs_eligible
 );
 
-  // Reset register
+  // Reset register. rst_n is registered like every other input, so the bank
+  // enters and leaves reset one cycle after the top does.
   logic reset_n;
 
   always_ff @(posedge clk) begin
