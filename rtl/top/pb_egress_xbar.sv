@@ -12,8 +12,8 @@
 // cleared during reset.
 module pb_egress_xbar #(
   parameter int NUM_BANKS = 8,
-  parameter int RD0_SPLIT = 2,
-  parameter int RD1_SPLIT = 4
+  parameter int RD0_SPLIT = 3,
+  parameter int RD1_SPLIT = 6
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

@@ -1,8 +1,12 @@
 // Firecrest-PB top: port logic, steering, crossbar and the bank row.
 module pb_top #(
   parameter int NUM_BANKS = 8,
-  parameter int RD0_SPLIT = 2,
-  parameter int RD1_SPLIT = 4
+  // First bank east of each read port's pins. The south-edge pins are spread
+  // evenly in the neighbour's order, which puts rd0 over banks 2 and 3 and rd1
+  // over banks 5 and 6, so each chain takes the banks on its side of the
+  // middle of the port.
+  parameter int RD0_SPLIT = 3,
+  parameter int RD1_SPLIT = 6
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
