@@ -14,7 +14,6 @@ module bank_read_rotate (
   input  logic                read_good,
   input  logic [2:0]          read_slot,
   input  logic [1:0]          read_len,
-  input  logic [7:0]          read_columns,
   // SRAM outputs in cycle 4
   input  logic [7:0][127:0]   column_data,
   input  logic [63:0]         meta_word,
@@ -28,14 +27,14 @@ module bank_read_rotate (
   // Cycle 3 decode
   logic [7:0] first_column;
   logic [7:0] last_column;
-  logic [3:0] lane_used;
+  logic [3:1] lane_used;
 
   always_comb begin
     for (int column = 0; column < 8; column++) begin
       first_column[column] = read_valid & (read_slot == 3'(column));
       last_column[column]  = read_valid & (4'(read_slot) + 4'(read_len) == 4'(column));
     end
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 1; lane < 4; lane++) begin
       lane_used[lane] = read_len >= 2'(lane);
     end
   end
@@ -46,10 +45,10 @@ module bank_read_rotate (
   logic       stage_good;
   logic [7:0] stage_first;
   logic [7:0] stage_last;
-  logic [7:0] stage_columns;
-  logic [3:0] stage_lanes;
+  logic [3:1] stage_lanes;
   logic [1:0] stage_len;
   logic [7:0] good_first;
+  logic [3:0] lane_enable;
   logic       stage_bad;
 
   always_ff @(posedge clk) begin
@@ -64,13 +63,13 @@ module bank_read_rotate (
     stage_good    <= read_good;
     stage_first   <= first_column;
     stage_last    <= last_column;
-    stage_columns <= read_columns;
     stage_lanes   <= lane_used;
     stage_len     <= read_len;
   end
 
-  assign good_first = stage_first & {8{stage_good}};
-  assign stage_bad  = stage_valid & ~stage_good;
+  assign good_first  = stage_first & {8{stage_good}};
+  assign lane_enable = {stage_lanes, 1'b1};
+  assign stage_bad   = stage_valid & ~stage_good;
 
   // Parity per column
   logic [7:0][7:0] word_parity;
@@ -97,7 +96,7 @@ module bank_read_rotate (
       lane_parity[lane]   = '0;
       lane_mismatch[lane] = 1'b0;
       for (int slot = 0; slot < 8 - lane; slot++) begin
-        select = good_first[slot] & stage_lanes[lane];
+        select = good_first[slot] & lane_enable[lane];
         lane_data[lane]     |= {128{select}} & column_data[slot + lane];
         lane_parity[lane]   |= {8{select}} & word_parity[slot + lane];
         lane_mismatch[lane] |= select & mismatch[slot + lane];
@@ -159,7 +158,7 @@ module bank_read_rotate (
       beat_bad_handle   <= 1'b0;
     end else begin
       beat_valid        <= stage_valid;
-      beat_parity_error <= stage_good & |(stage_columns & mismatch);
+      beat_parity_error <= |lane_mismatch;
       beat_bad_handle   <= stage_bad;
     end
   end

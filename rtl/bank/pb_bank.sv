@@ -253,7 +253,6 @@ module pb_bank (
     .read_good         (read_good),
     .read_slot         (read_slot),
     .read_len          (read_len),
-    .read_columns      (read_columns),
     .column_data       (sram_data),
     .meta_word         (meta_read_data),
     .beat_valid        (bd_valid),
