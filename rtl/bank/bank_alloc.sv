@@ -1,10 +1,10 @@
 // Row allocator.
 // Every row keeps an 8-bit mask of its live slots, the slots of fragments not
-// yet read. Up to four open rows take new fragments at their tails: a write
-// goes to the open row with the least room that still fits it, or else opens
-// the free row that was found a cycle earlier. A read must find all its slots
-// live and clears them, and a row whose mask becomes zero is freed unless it
-// is still open.
+// yet read, and up to four open rows take new fragments at their tails. A
+// write goes to the open row with the least room that still fits it, or else
+// opens the free row that was found a cycle earlier. A read must find all its
+// slots live and clears them, and a row whose mask becomes zero is freed
+// unless it is still open.
 module bank_alloc (
   input  logic       clk,
   input  logic       reset_n,

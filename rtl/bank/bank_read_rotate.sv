@@ -4,7 +4,7 @@
 // check are computed per column straight from the SRAM outputs, in parallel
 // with the rotation, and a slot whose stored parity does not match gets its
 // eight word parities inverted. A read that found a slot not live returns
-// the bad-handle beat: all data and flags zero and all parity bits set.
+// the bad-handle beat, with data and flags zero and every parity bit set.
 module bank_read_rotate (
   input  logic                clk,
   input  logic                reset_n,
