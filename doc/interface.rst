@@ -260,7 +260,10 @@ inverted, and it counts as a read parity error when it is read.
 A read that finds any slot of its handle not live (a handle read twice, never
 issued, or issued before ``rst_n``) changes no state. It returns a beat with
 data, sop, eop and mty zero and all 32 parity bits set, and it counts a bad
-handle. A row is freed when its last live slot is read.
+handle. A row is freed when its last live slot is read, unless it is one of
+the bank's four open rows, which stay open, empty or not, until a write
+closes them. After the buffer drains, every row of a bank is either free or
+open with no live slot, and each can take new fragments.
 
 The live-slot check catches a stale handle only while its slots have not been
 reused. After a reset the same row and slot are handed out again, and an old
@@ -308,7 +311,8 @@ have no effect. Each access is acknowledged.
    * - 0x08 to 0x0F
      - ``FREE_ROWS0`` to ``FREE_ROWS7``
      - RO
-     - bits 8:0 free rows of bank 0 to 7 (256 after reset)
+     - bits 8:0 free rows of bank 0 to 7 (256 after reset; a row held open
+       with no live slot is not counted, so a drained bank reads 252 to 256)
    * - 0x10
      - ``WR0_BEATS``
      - RW1C

@@ -1,0 +1,39 @@
+# Bank partition pb_bank, as built by the flow
+include = "signoff/pb_bank.limits.toml"
+design = "designs/pb_bank.json"
+
+[files]
+synth = "build/pb_bank/results/1_2_yosys.v"
+def = "build/pb_bank/results/6_final.def"
+gds = "build/pb_bank/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pb_bank/pb_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pb_bank/pb_bank_shift.sdc"]
+
+# Bank port budgets, derived in the specification (Bank port budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
