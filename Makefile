@@ -1,0 +1,138 @@
+# Firecrest-PB build, one level at a time (LEVEL=pb_bank or pb_top)
+
+LEVEL ?= pb_bank
+NUM_CORES ?= 6
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build/$(LEVEL)
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+SYNTH_DIR := $(BUILD)/synth
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+include flow/$(LEVEL)/config.mk
+
+DESIGN_JSON := designs/$(LEVEL).json
+RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+# Kit views for the checks and for synthesis
+VT_TAGS := $(patsubst %VT,%,$(ASAP7_USE_VT))
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+kit_libs = $(foreach v,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(v)_$(1)_nldm_2*.lib*))) $(ADDITIONAL_LIBS)
+SLOW_LIBS := $(call kit_libs,SS)
+FAST_LIBS := $(call kit_libs,FF)
+export KIT_LEFS SLOW_LIBS FAST_LIBS
+
+include tools/flow.mk
+-include tools/sim.mk
+
+# Stage inputs
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc)
+FLOORPLAN_INPUTS := flow/$(LEVEL)/config.mk $(FOOTPRINT_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
+GPLACE_INPUTS := $(POST_GLOBAL_PLACE_TCL) $(wildcard flow/common/scan_*.tcl)
+PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
+CTS_INPUTS := $(POST_CTS_TCL)
+GRT_INPUTS := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+ROUTE_INPUTS := $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
+FINISH_INPUTS := $(PRE_FINAL_REPORT_TCL)
+ABSTRACT_INPUTS := flow/common/abstract.tcl
+
+STAGES := synth floorplan gplace place cts grt route finish abstract
+
+# A stage runs again when the content of its inputs changes, not their
+# dates, since every session lays the checkout anew. Each stage leaves a
+# stamp named by a key: a hash of the previous stage's key, the settings,
+# and each input's name and content. A missing input gives a key of its
+# own, so its stage runs and fails on it.
+hash = $(shell { echo '$(1) $(NUM_CORES) $(FLOW_SETTINGS)'; for f in $(2); do echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; } | sha256sum | cut -c1-16)
+
+KEY_synth := $(call hash,,$(SYNTH_INPUTS))
+KEY_floorplan := $(call hash,$(KEY_synth),$(FLOORPLAN_INPUTS))
+KEY_gplace := $(call hash,$(KEY_floorplan),$(GPLACE_INPUTS))
+KEY_place := $(call hash,$(KEY_gplace),$(PLACE_INPUTS))
+KEY_cts := $(call hash,$(KEY_place),$(CTS_INPUTS))
+KEY_grt := $(call hash,$(KEY_cts),$(GRT_INPUTS))
+KEY_route := $(call hash,$(KEY_grt),$(ROUTE_INPUTS))
+KEY_finish := $(call hash,$(KEY_route),$(FINISH_INPUTS))
+KEY_abstract := $(call hash,$(KEY_finish),$(ABSTRACT_INPUTS))
+
+stamp = $(STAMPS)/$(1).$(KEY_$(1))
+$(foreach i,1 2 3 4 5 6 7 8 9,$(eval FROM_$(word $(i),$(STAGES)) := $(wordlist $(i),9,$(STAGES))))
+
+# A stage clears its own stamp and every later one, runs, and stamps.
+define stage_rule
+.PHONY: $(1)
+$(1): $(call stamp,$(1))
+$(call stamp,$(1)): | $(if $(2),$(call stamp,$(2)))
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS) $(RESULTS)
+	@rm -f $(foreach s,$(FROM_$(1)),$(STAMPS)/$(s).*)
+	@echo "== $(LEVEL) $(1)"
+	$$(RUN_$(1))
+	@touch $$@
+endef
+
+$(eval $(call stage_rule,synth,))
+$(eval $(call stage_rule,floorplan,synth))
+$(eval $(call stage_rule,gplace,floorplan))
+$(eval $(call stage_rule,place,gplace))
+$(eval $(call stage_rule,cts,place))
+$(eval $(call stage_rule,grt,cts))
+$(eval $(call stage_rule,route,grt))
+$(eval $(call stage_rule,finish,route))
+$(eval $(call stage_rule,abstract,finish))
+
+# Checks of a placed level
+CHECK_DEF ?= $(RESULTS)/3_3_place_gp.def
+
+.PHONY: check-floorplan check-constraints
+check-floorplan: gplace
+	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(REPORTS)/check_floorplan.log 2>&1 || { grep -v '^\[' $(REPORTS)/check_floorplan.log | tail -30; exit 1; }
+	@grep -v '^\[' $(REPORTS)/check_floorplan.log
+
+check-constraints: gplace
+	@for sdc in $(LEVEL_SDC) $(MODE_SDC_FILES); do \
+	  log=$(REPORTS)/check_constraints_$$(basename $$sdc .sdc).log; \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$$sdc $(OPENROAD) -no_init -no_splash -exit scripts/check_constraints.tcl \
+	    > $$log 2>&1 || { grep -v '^\[' $$log | tail -30; exit 1; }; \
+	  grep '^check_constraints' $$log; \
+	done
+
+# CI: the bank through global placement and its checks, then equivalence
+# of the netlist placed there with the RTL.
+.PHONY: ci-flow ci-eqcheck
+ci-flow:
+	$(MAKE) LEVEL=pb_bank check-constraints check-floorplan
+
+ci-eqcheck:
+	$(MAKE) LEVEL=pb_bank equivalence
+
+# Early sign-off of the placed level
+.PHONY: early
+early: gplace
+	signoff run signoff/$(LEVEL).toml --early $(CHECK_DEF)
+
+# Layout pictures of the placed level
+IMAGE_DEF ?= $(RESULTS)/3_5_place_dp.def
+
+.PHONY: images
+images: place
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_DIR=$(BUILD)/images QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/save_images.tcl > $(LOGS)/images.log 2>&1 \
+	  || { tail -20 $(LOGS)/images.log; exit 1; }
+
+.PHONY: keys clean
+keys:
+	@$(foreach s,$(STAGES),echo "$(s) $(KEY_$(s)) $(if $(wildcard $(call stamp,$(s))),done,to do)";)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,23 @@
+# Timing view of the finished level at one corner, and its LEF
+
+set corner $::env(ABSTRACT_CORNER)
+set design $::env(DESIGN_NAME)
+set out $::env(ABSTRACT_DIR)
+
+foreach lib [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}] {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set ::clock_tree_built 1
+read_sdc $out/${design}_abstract.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The model holds the tree's own delay, so the source latency stays out.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}

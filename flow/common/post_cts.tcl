@@ -1,0 +1,10 @@
+# After the clock tree: port delays count from the tree's mean arrival, so
+# the constraints are read again, then setup and hold are repaired.
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,10 @@
+# Bank partition, constraints of the layout flow (times in ps, loads in fF)
+
+source [file join [file dirname [info script]] pb_bank_func.sdc]
+
+# The flow times scan_en as a port, so that the shift paths get hold
+# repair at the functional clock and scan_en gets a buffer tree. Sign-off
+# holds it by case analysis in each mode instead.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
