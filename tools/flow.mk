@@ -84,8 +84,8 @@ endef
 # runs in the real folder with its inputs one level down.
 EQUIV_DIR := $(BUILD)/eqcheck
 
-.PHONY: eqcheck
-eqcheck: gplace
+.PHONY: equivalence
+equivalence: gplace
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIBS)) \
