@@ -77,6 +77,9 @@ module pb_ingress (
 
   assign error = |(word_error & word_stored);
 
+  // Counted in cycle 1 with the beat, so this flag leaves unregistered
+  assign parity_error = taken & error;
+
   // Lane meta bytes: occupied, first, last, bytes minus one, parity
   logic [3:0][3:0] lane_bytes;
   logic [31:0]      meta;
@@ -106,14 +109,6 @@ module pb_ingress (
     beat_data <= data;
     beat_meta <= meta;
     beat_len  <= len;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parity_error <= 1'b0;
-    end else begin
-      parity_error <= taken & error;
-    end
   end
 
 endmodule

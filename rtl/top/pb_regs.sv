@@ -35,7 +35,6 @@ module pb_regs #(
 );
 
   localparam logic [31:0] ID_VALUE       = 32'h5042_0001;
-  localparam logic [7:0]  FREE_ROWS_ADDR = 8'h08;
   localparam logic [7:0]  COUNTER_ADDR   = 8'h10;
   localparam int          COUNTERS       = 8;
 
@@ -90,27 +89,33 @@ module pb_regs #(
   end
 
   // Read data
+  // A counter is read as its register plus the events of the decode cycle.
+  // We select both first and add afterwards, so the late event flags only
+  // meet a short adder on the way to reg_rdata.
+  logic [2:0]  word;
   logic [31:0] read_value;
+  logic [31:0] counter_value;
+  logic [1:0]  counter_increment;
+
+  assign word              = access_addr[2:0];
+  assign counter_value     = counter[word];
+  assign counter_increment = increment[word];
 
   always_comb begin
-    read_value = 32'd0;
-    case (access_addr)
-      8'h00: read_value = ID_VALUE;
-      8'h01: read_value = {16'd0, 8'hff, 4'd0, 4'(NUM_BANKS)};
-      8'h02: read_value = 32'(eligible);
-      8'h20: read_value = {sensor_valid, 11'd0, sensor_volt, sensor_temp};
+    case (access_addr[7:3])
+      5'h00: begin
+        case (word)
+          3'd0: read_value = ID_VALUE;
+          3'd1: read_value = {16'd0, 8'hff, 4'd0, 4'(NUM_BANKS)};
+          3'd2: read_value = 32'(eligible);
+          default: read_value = 32'd0;
+        endcase
+      end
+      5'h01: read_value = int'(word) < NUM_BANKS ? {23'd0, free_rows[word]} : 32'd0;
+      5'h02: read_value = counter_value + {30'd0, counter_increment};
+      5'h04: read_value = word == 3'd0 ? {sensor_valid, 11'd0, sensor_volt, sensor_temp} : 32'd0;
       default: read_value = 32'd0;
     endcase
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (access_addr == FREE_ROWS_ADDR + 8'(bank)) begin
-        read_value = {23'd0, free_rows[bank]};
-      end
-    end
-    for (int index = 0; index < COUNTERS; index++) begin
-      if (access_addr == COUNTER_ADDR + 8'(index)) begin
-        read_value = counter_next[index];
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
