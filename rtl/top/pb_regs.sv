@@ -2,8 +2,7 @@
 // An access is registered in the cycle of reg_req, decoded in the next cycle
 // and acknowledged from registers in the cycle after that. A counter read
 // returns the value at the end of the decode cycle, that is the count with
-// the events of that cycle added, so the read data takes each counter's next
-// value rather than its register.
+// the events of that cycle added.
 module pb_regs #(
   parameter int NUM_BANKS = 8
 ) (
@@ -89,6 +88,7 @@ module pb_regs #(
   end
 
   // Read data
+  //
   // A counter is read as its register plus the events of the decode cycle.
   // We select both first and add afterwards, so the late event flags only
   // meet a short adder on the way to reg_rdata.
