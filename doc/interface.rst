@@ -354,9 +354,9 @@ have no effect. Each access is acknowledged.
 The counters are 32 bits wide and wrap. A write to a counter clears it,
 whatever the data (the name RW1C stands for this). In the cycle in which a
 clear takes effect, the counter takes the number of events of that cycle, so
-no event is lost. Write beats are counted in cycle 1, read beats and their
-errors in the cycle in which the beat is on the read port, and held requests
-in cycle 1. All counters are cleared by ``rst_n``.
+no event is lost. Write beats are counted in cycle 1, their ingress parity
+errors in cycle 2, read beats and their errors in the cycle in which the beat
+is on the read port, and held requests in cycle 1. All counters are cleared by ``rst_n``.
 
 Sensor codes
 ------------

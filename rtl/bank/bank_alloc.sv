@@ -13,6 +13,7 @@ module bank_alloc (
   input  logic [1:0] write_len,
   input  logic       read_valid,
   input  logic [7:0] read_row,
+  input  logic       read_fits,
   input  logic [7:0] read_columns,
   output logic [3:0] write_fit,
   output logic [3:0] write_entry,
@@ -116,7 +117,8 @@ module bank_alloc (
   logic [3:0] read_entry;
 
   assign read_live      = row_live[read_row];
-  assign read_good      = read_valid & ((read_live & read_columns) == read_columns);
+  // A handle whose fragment would wrap past slot 7 was never issued
+  assign read_good      = read_valid & read_fits & ((read_live & read_columns) == read_columns);
   assign read_remaining = read_live & ~read_columns;
 
   always_comb begin
@@ -127,7 +129,7 @@ module bank_alloc (
 
   // A good read that leaves no slot live finds the mask equal to its columns
   assign read_held  = |read_entry;
-  assign read_frees = read_valid & ~read_held & (read_live == read_columns);
+  assign read_frees = read_valid & read_fits & ~read_held & (read_live == read_columns);
 
   // Closing
   logic [7:0] victim_live;

@@ -70,6 +70,7 @@ module pb_bank (
   logic [7:0] read_row;
   logic [2:0] read_slot;
   logic [1:0] read_len;
+  logic       read_fits;
   logic [7:0] read_columns;
 
   always_ff @(posedge clk) begin
@@ -84,6 +85,7 @@ module pb_bank (
     read_row  <= br_row;
     read_slot <= br_slot;
     read_len  <= br_len;
+    read_fits <= 4'(br_slot) + 4'(br_len) <= 4'd7;
   end
 
   always_comb begin
@@ -108,6 +110,7 @@ module pb_bank (
     .write_len     (write_len),
     .read_valid    (read_valid),
     .read_row      (read_row),
+    .read_fits     (read_fits),
     .read_columns  (read_columns),
     .write_fit     (write_fit),
     .write_entry   (write_entry),

@@ -55,6 +55,18 @@ module pb_regs #(
     access_addr  <= reg_addr;
   end
 
+  // The ingress check ends late in cycle 1 at the far write port, so its
+  // flags are registered once and counted in cycle 2.
+  logic [1:0] parity_error_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_error_seen <= 2'b00;
+    end else begin
+      parity_error_seen <= ingress_parity_error;
+    end
+  end
+
   // Counters, in address order from 0x10
   logic [COUNTERS-1:0][1:0]  increment;
   logic [COUNTERS-1:0][31:0] counter;
@@ -65,7 +77,7 @@ module pb_regs #(
   assign increment[1] = {1'b0, write_beat[1]};
   assign increment[2] = {1'b0, read_beat[0]};
   assign increment[3] = {1'b0, read_beat[1]};
-  assign increment[4] = {1'b0, ingress_parity_error[0]} + {1'b0, ingress_parity_error[1]};
+  assign increment[4] = {1'b0, parity_error_seen[0]} + {1'b0, parity_error_seen[1]};
   assign increment[5] = {1'b0, read_parity_error[0]} + {1'b0, read_parity_error[1]};
   assign increment[6] = {1'b0, read_bad_handle[0]} + {1'b0, read_bad_handle[1]};
   assign increment[7] = {1'b0, held_request};
