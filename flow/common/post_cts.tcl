@@ -8,3 +8,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+source $::env(FLOW_COMMON_DIR)/report_timing.tcl
+report_stage_timing 4_cts

@@ -1,8 +1,8 @@
 # Timing summary of a stage, at every corner, into the reports folder
 
-proc report_stage_timing {stage} {
+proc report_stage_timing {stage {parasitics placement}} {
     set file $::env(REPORTS_DIR)/${stage}_timing.rpt
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     report_tns > $file
     report_wns >> $file
     report_worst_slack -max >> $file

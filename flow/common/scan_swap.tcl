@@ -2,7 +2,7 @@
 #
 # Each DFFHQN or DFFLQN becomes the SDFH or SDFL of the same drive and Vt,
 # with its enable on scan_en. The masters differ in pins, so each flop is
-# built anew under its own name. Scan inputs are joined later, by
+# built anew under its own name and in its own group. Scan inputs are joined later, by
 # scan_stitch.tcl. Any other sequential cell has no scan twin and stops
 # the flow.
 
@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
         set status [$inst getPlacementStatus]
         lassign [$inst getLocation] x y
         set orient [$inst getOrient]
+        set group [$inst getGroup]
 
         set scan_flop [odb::dbInst_create $block $twin "${inst_name}_scan"]
         dict for {pin net} $nets {
@@ -46,6 +47,9 @@ foreach inst [$block getInsts] {
         [$scan_flop findITerm SE] connect $scan_en
         odb::dbInst_destroy $inst
         $scan_flop rename $inst_name
+        if {$group ne "NULL"} {
+            $group addInst $scan_flop
+        }
         if {$status ne "NONE" && $status ne "UNPLACED"} {
             $scan_flop setOrient $orient
             $scan_flop setLocation $x $y

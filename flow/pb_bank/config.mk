@@ -63,6 +63,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 

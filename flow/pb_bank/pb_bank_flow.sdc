@@ -1,5 +1,6 @@
 # Bank partition, constraints of the layout flow (times in ps, loads in fF)
 
+set ::flow_port_share 0.80
 source [file join [file dirname [info script]] pb_bank_func.sdc]
 
 # The flow times scan_en as a port, so that the shift paths get hold

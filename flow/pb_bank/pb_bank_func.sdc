@@ -29,11 +29,14 @@ set_load 4.0 [all_outputs]
 
 # Ports
 # Every input goes straight into a register and every output comes from
-# one. The top's strip wires get 70% of the cycle on both sides.
+# one. The top's strip wires get 70% of the cycle on both sides. The
+# layout flow asks for more (flow_port_share), so that the placer keeps
+# the port registers beside their pins.
+set share [expr {[info exists ::flow_port_share] ? $::flow_port_share : 0.70}]
 set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n scan_in* bw_* br_*}]
 set outputs [get_ports {scan_out* ba_* bd_* bs_*}]
-set_input_delay {*}$outside -max [expr {0.70 * $period}] $inputs
+set_input_delay {*}$outside -max [expr {$share * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max [expr {0.70 * $period}] $outputs
+set_output_delay {*}$outside -max [expr {$share * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
