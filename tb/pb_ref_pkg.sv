@@ -1,4 +1,4 @@
-// Reference model of Firecrest-PB, scored against by the top-level testbench
+// Reference model of Firecrest-PB for the top-level testbench
 
 package pb_ref_pkg;
 
@@ -118,7 +118,7 @@ package pb_ref_pkg;
     return 0;
   endfunction
 
-  // Beat returned by a good read of a stored beat
+  // Beat of a good read
   function automatic beat_t stored_beat(beat_t written);
     beat_t beat;
     int slots;
@@ -281,7 +281,7 @@ package pb_ref_pkg;
     return mask;
   endfunction
 
-  // True when a good read of this handle would leave its row free
+  // Reads that would free their row
   function automatic bit read_frees_row(handle_t handle);
     int bank;
     int row;
@@ -305,7 +305,7 @@ package pb_ref_pkg;
     last_op_cycle[bank] = cycle;
   endfunction
 
-  // Checks a write's handle against the allocator and stores the beat
+  // Allocator check of one write
   function automatic void bank_write(int cycle, int port, beat_t written, handle_t handle);
     int bank;
     int row;
@@ -392,7 +392,7 @@ package pb_ref_pkg;
       end
     end
 
-    // Follow the design's choice so that one fault gives one message
+    // Follow the design's choice, so one fault gives one message
     best = -1;
     for (int entry = 0; entry < OPEN_ROWS; entry++)
       if (entry_valid[bank][entry] && entry_row[bank][entry] == row)
@@ -427,7 +427,7 @@ package pb_ref_pkg;
     note_bank(bank, cycle);
   endfunction
 
-  // Applies a read to the allocator; bad tells whether it found a slot not live
+  // Allocator update of one read, returns 1 for a bad handle
   function automatic bit bank_read(int cycle, handle_t handle);
     int bank;
     int row;
@@ -448,10 +448,10 @@ package pb_ref_pkg;
     return 0;
   endfunction
 
-  // Beats as the requester sees them. A fragment counts from the cycle in
-  // which its handle is taken and a read from the cycle in which it is
-  // taken. Under the rule that only offered handles are read, this gives
-  // every beat at once, without waiting for the bank order above.
+  // Beats as the requester sees them. We store a fragment when its handle is
+  // taken and read it when the request is taken. As long as only offered
+  // handles are read, this gives every beat at once, without waiting for the
+  // bank order that the allocator check above needs.
   function automatic void offer_fragment(handle_t handle, beat_t written);
     int key;
     if (^handle === 1'bx || handle_bank(handle) >= num_banks || handle_slot(handle) + handle_slots(handle) > SLOTS)
@@ -493,8 +493,7 @@ package pb_ref_pkg;
     offered[bank][row] &= ~mask;
   endfunction
 
-  // Register counters: events by the cycle in which they are counted, and
-  // the cycles from which each counter restarts after a clear or a reset.
+  // Counter events and restarts, by cycle
   int counter_events [COUNT_LOGS][$];
   int counter_start [COUNT_LOGS][$];
 
@@ -520,7 +519,7 @@ package pb_ref_pkg;
     end
   endfunction
 
-  // Value of a counter as it stands after the clock edge that ends a cycle
+  // Counter value after the edge that ends a cycle
   function automatic logic [31:0] counter_value(int counter, int cycle);
     int start;
     logic [31:0] sum;
@@ -557,11 +556,11 @@ package pb_ref_pkg;
     return 1;
   endfunction
 
-  // Sensor crossing. The bench replays the spec's sensor side for each
-  // offset of the first copy (15 to 17 edges after the reset) and the clk
-  // side for each delay of the flag and alive synchronizers (1 to 8 edges).
-  // Every SENSOR read drops the choices that disagree with it, so the
-  // crossing is checked exactly without fixing its latency in advance.
+  // Sensor crossing. We replay the sensor side for each offset of the first
+  // copy (15 to 17 edges after the reset) and the clk side for each delay of
+  // the flag and alive synchronizers (1 to 8 edges). Every SENSOR read drops
+  // the choices that disagree with it, so the crossing is checked exactly
+  // without fixing its latency in advance.
   localparam int COPY_FIRST = 15;
   localparam int COPY_CHOICES = 3;
   localparam int SYNC_CHOICES = 8;
@@ -609,7 +608,7 @@ package pb_ref_pkg;
     clk_edges = 0;
   endfunction
 
-  // One rising edge of sens_clk; codes are the sensor outputs before the edge
+  // Rising edge of sens_clk
   function automatic void sensor_edge(logic reset_n, logic [19:0] codes);
     if (reset_n !== 1'b1) begin
       sensor_in_reset = 1;
@@ -639,7 +638,7 @@ package pb_ref_pkg;
     end
   endfunction
 
-  // One rising edge of clk; reset_n is rst_n as sampled there
+  // Rising edge of clk
   function automatic void sensor_clk_edge(logic reset_n);
     clk_edges++;
     for (int copy = 0; copy < COPY_CHOICES; copy++) begin
@@ -668,7 +667,14 @@ package pb_ref_pkg;
         end
   endfunction
 
-  // Checks a SENSOR read against the state after clk edge number edge
+  function automatic bit contains(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // SENSOR read check
   function automatic string sensor_check(logic [31:0] value, int edge_number);
     int kept;
     string expected;
@@ -683,13 +689,17 @@ package pb_ref_pkg;
             state = copy_history[edge_number % 4][copy][flag_delay][alive_delay];
             match = value[30:20] === 11'd0 && value[31] === state.valid &&
                     (!state.valid || value[19:0] === {state.volt, state.temp});
-            if (match)
+            if (match) begin
               kept++;
-            else if (expected.len() < 200)
-              expected = {expected, $sformatf(" %0d:%05h", state.valid, {state.volt, state.temp})};
+            end else begin
+              string choice;
+              choice = state.valid ? $sformatf(" valid %05h", {state.volt, state.temp}) : " not valid";
+              if (expected.len() < 120 && !contains(expected, choice))
+                expected = {expected, choice};
+            end
           end
     if (kept == 0)
-      return $sformatf("SENSOR read %08h, expected valid:codes one of%s", value, expected);
+      return $sformatf("SENSOR read %08h, expected%s", value, expected);
     for (int copy = 0; copy < COPY_CHOICES; copy++)
       for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
         for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++)
@@ -702,7 +712,7 @@ package pb_ref_pkg;
     return "";
   endfunction
 
-  // First copy after sens_rst_n, in sensor edges, once the reads fix it
+  // First copy offset, once the reads fix it
   function automatic int sensor_copy_offset();
     int found;
     found = -1;
@@ -717,7 +727,7 @@ package pb_ref_pkg;
     return found;
   endfunction
 
-  // Choices still open, as the values left for each of the three delays
+  // Open choices, by delay
   function automatic string sensor_choices();
     bit first [COPY_CHOICES];
     bit flag [SYNC_CHOICES];

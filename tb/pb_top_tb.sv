@@ -104,7 +104,6 @@ module pb_top_tb;
   // change them well away from the copies, which fall 15 to 17 edges after
   // the reset and every 16 edges after that.
   logic [19:0] sensor_shown = '0;
-  bit sensor_stimulus = 1'b1;
 
   always @(posedge sens_clk) begin
     sensor_edge(sens_rst_n, sensor_shown);
@@ -112,7 +111,7 @@ module pb_top_tb;
     #5.0;
     sensor_shown = {pvt_sensor_stim::volt, pvt_sensor_stim::temp};
     #6.0;
-    if (sensor_stimulus && sensor_edges_since_reset >= 0 && sensor_edges_since_reset % 16 == 8) begin
+    if (sensor_edges_since_reset >= 0 && sensor_edges_since_reset % 16 == 8) begin
       logic [9:0] temp;
       logic [9:0] volt;
       temp = 10'(random32());
@@ -153,7 +152,6 @@ module pb_top_tb;
   int cycle = 0;
   bit reset_seen = 0;
   bit in_reset = 0;
-  int reset_edge = -1;
   int release_edge = -1;
   logic rst_sampled = 1'b0;
   logic [1:0] wr_taken = '0;
@@ -210,7 +208,6 @@ module pb_top_tb;
   int register_ignored = 0;
   int sensor_reads = 0;
   int resets = 0;
-  int unchecked_beats = 0;
   int max_latency = 0;
   int max_waiting [2];
 
@@ -258,7 +255,7 @@ module pb_top_tb;
     end
   endfunction
 
-  // Apply operations to the allocator in the order in which they reach the banks
+  // Allocator in bank order
   function automatic void advance_model();
     while (ops.size() > 0 && (!ops[0].write || ops[0].known)) begin
       op_t op;
@@ -272,10 +269,7 @@ module pb_top_tb;
   endfunction
 
   function automatic void reset_model(int edge_number);
-    int lost;
-    lost = 0;
     for (int port = 0; port < 2; port++) begin
-      lost += observed[port].size();
       writes_waiting[port].delete();
       requests[port].delete();
       expected[port].delete();
@@ -284,7 +278,6 @@ module pb_top_tb;
       observed_cycle[port].delete();
       hd_last_taken[port] = -100;
     end
-    unchecked_beats += lost;
     ops.delete();
     accesses.delete();
     if (checks.size() > 0)
@@ -313,7 +306,7 @@ module pb_top_tb;
       fail($sformatf("reg_rdata %h %s", reg_rdata, when));
   endfunction
 
-  // Expected register contents; an empty answer means the read is right
+  // Expected register contents
   function automatic string register_problem(logic [7:0] addr, int snapshot, logic [31:0] value);
     logic [31:0] want;
     int low;
@@ -361,8 +354,7 @@ module pb_top_tb;
     return "";
   endfunction
 
-  // Free rows are known once the allocator has applied every operation up
-  // to the snapshot
+  // Deferred free-row checks
   function automatic void run_register_checks();
     while (checks.size() > 0 && (ops.size() == 0 || ops[0].cycle > checks[0].cycle + 1 + BANK_OFFSET)) begin
       access_t access;
@@ -603,7 +595,6 @@ module pb_top_tb;
       if (!in_reset) begin
         in_reset = 1;
         reset_seen = 1;
-        reset_edge = cycle;
         reset_model(cycle);
       end else begin
         check_outputs_low("during rst_n");
@@ -797,7 +788,7 @@ module pb_top_tb;
     end
   endtask
 
-  // Stops new writes; an offered beat stays until it is taken
+  // Stop new writes, holding an offered beat until taken
   task automatic stop_writes();
     write_percent = 0;
     while (wr_valid != 0)
@@ -850,7 +841,7 @@ module pb_top_tb;
       reg_read(register_list[index]);
   endtask
 
-  // Offers up to two requests in one cycle and holds each until taken
+  // Request pair, held until taken
   task automatic read_pair(handle_t first, bit use_first, handle_t second, bit use_second);
     rq_handle[0] = first;
     rq_handle[1] = second;
@@ -867,7 +858,7 @@ module pb_top_tb;
     read_pair(handle, 1, '0, 0);
   endtask
 
-  // Write readies at rest, from the eligible banks of the model
+  // Write readies at rest
   task automatic check_write_readies(string where);
     int eligible;
     eligible = banks_eligible();
@@ -892,7 +883,7 @@ module pb_top_tb;
     wait_quiet();
   endtask
 
-  // Resets, driven on the falling edge of their clock
+  // Resets
   task automatic clk_reset(int length);
     @(negedge clk);
     rst_n = 1'b0;
@@ -949,7 +940,7 @@ module pb_top_tb;
     read_after = 0;
   endtask
 
-  // Empties the buffer and checks the block at rest
+  // Drain and check at rest
   task automatic drain();
     stop_writes();
     drive_handles = 1;
@@ -973,8 +964,6 @@ module pb_top_tb;
              poisoned_reads, held_requests, register_reads, register_ignored, sensor_reads, resets);
     $display("SUMMARY handle queue peak %0d %0d, longest read %0d cycles, sensor delays left:%s",
              max_waiting[0], max_waiting[1], max_latency, sensor_choices());
-    if (unchecked_beats > 0)
-      $display("NOTE %0d beats were left unchecked by rst_n", unchecked_beats);
     if (errors > 0) begin
       $display("BENCH FAIL %0d errors, the first in cycle %0d", errors, first_error_cycle);
       $fatal(1, "BENCH FAIL");
@@ -1000,8 +989,7 @@ module pb_top_tb;
   end
 
   // Tests
-  // Sustained workload: both write ports every cycle and two reads a cycle
-  // from different banks once enough handles are back
+  // Sustained workload
   task automatic test_workload();
     int window;
     int first_cycle;
@@ -1028,8 +1016,7 @@ module pb_top_tb;
     finish_test();
   endtask
 
-  // Mixed traffic with changing rates, handle backpressure, same-bank
-  // pairs, parity errors, reserved request bits and register accesses
+  // Mixed random traffic
   task automatic test_random();
     watchdog_cycles = 12000;
     drive_registers = 1;
@@ -1068,7 +1055,7 @@ module pb_top_tb;
     finish_test();
   endtask
 
-  // Prefers handles whose read frees their row
+  // Handle choice for freeing rows
   function automatic bit take_freeing_handle(int bank, output handle_t handle);
     for (int pass = 0; pass < 3; pass++)
       for (int index = 0; index < pool[bank].size(); index++) begin
@@ -1084,7 +1071,7 @@ module pb_top_tb;
     return 0;
   endfunction
 
-  // Reads until count banks, the eligible ones first, have target free rows
+  // Raise banks to target free rows
   task automatic raise_banks(int count, int target);
     int chosen [$];
     for (int bank = 0; bank < num_banks; bank++)
@@ -1121,7 +1108,7 @@ module pb_top_tb;
     end
   endtask
 
-  // With three eligible banks the write ports must take turns
+  // Write port turns, three eligible banks
   task automatic check_turns();
     int order [$];
     int left [2];
@@ -1154,9 +1141,7 @@ module pb_top_tb;
     stop_writes();
   endtask
 
-  // Near-full buffer: fill until no port is ready, check the readies with
-  // two, three and four eligible banks, then write while both reads of
-  // each cycle go to the banks that are eligible.
+  // Near-full buffer
   task automatic test_fill();
     int histogram [MAX_BANKS + 1];
     watchdog_cycles = 16000;
@@ -1218,7 +1203,7 @@ module pb_top_tb;
     finish_test();
   endtask
 
-  // True when slots slot to 7 and the first ones of the row, four in all, are live
+  // Wrapping handle over live slots
   function automatic bit wrap_live(int bank, int row, int slot);
     logic [15:0] doubled;
     doubled = {live[bank][row], live[bank][row]};
@@ -1254,8 +1239,7 @@ module pb_top_tb;
       @(negedge clk);
   endtask
 
-  // Same-bank pairs back to back and followed by legal pairs to that bank,
-  // then far and near banks alternating on each read port
+  // Same-bank pairs and far and near banks
   task automatic test_pairs();
     int far_near [8][2] = '{'{6, 1}, '{3, 4}, '{7, 0}, '{2, 5}, '{6, 0}, '{0, 6}, '{7, 1}, '{1, 7}};
     watchdog_cycles = 6000;
@@ -1293,7 +1277,7 @@ module pb_top_tb;
     finish_test();
   endtask
 
-  // Finds two neighbouring live fragments in one row
+  // Two neighbouring live fragments
   function automatic bit find_neighbours(output handle_t first, output handle_t second);
     for (int bank = 0; bank < num_banks; bank++)
       for (int index = 0; index < pool[bank].size(); index++)
@@ -1310,8 +1294,7 @@ module pb_top_tb;
     return 0;
   endfunction
 
-  // Bad handles: poisoned beats, double reads, never-issued handles, and
-  // handles from before rst_n in the first cycle after it
+  // Bad handles
   task automatic test_bad_handles();
     handle_t first;
     handle_t second;
@@ -1441,8 +1424,7 @@ module pb_top_tb;
     finish_test();
   endtask
 
-  // Register port: every register, writes to read-only and unmapped
-  // addresses, ignored overlapping requests, clears during traffic
+  // Register port
   task automatic test_registers();
     logic [7:0] read_only [$] = '{8'h00, 8'h01, 8'h02, 8'h08, 8'h0f, 8'h20, 8'h03, 8'h18, 8'h21, 8'h80, 8'hff};
     struct packed { logic write; logic [7:0] addr; } overlap [9];
@@ -1507,7 +1489,7 @@ module pb_top_tb;
     finish_test();
   endtask
 
-  // Access on every port in the first cycle after rst_n ends
+  // Access in the first cycle after rst_n
   task automatic first_cycle_after_reset(int length, bit with_stale);
     handle_t stale [2];
     int banks [$];
@@ -1546,7 +1528,7 @@ module pb_top_tb;
     drive_registers = 1;
   endtask
 
-  // Reads SENSOR in the first clk cycle after sens_rst_n ends
+  // SENSOR read in the first cycle after sens_rst_n
   task automatic sensor_read_after_reset(int length);
     drive_registers = 0;
     sens_reset(length);
@@ -1560,8 +1542,7 @@ module pb_top_tb;
     drive_registers = 1;
   endtask
 
-  // Each reset alone in mid-traffic, at its minimum length and longer,
-  // then both together
+  // Resets in mid-traffic
   task automatic test_resets();
     watchdog_cycles = 10000;
     drive_registers = 1;
@@ -1610,8 +1591,7 @@ module pb_top_tb;
     finish_test();
   endtask
 
-  // rst_n for length clk cycles and sens_rst_n for sens_length sensor
-  // cycles, both asserted now
+  // Both resets from now
   task automatic fork_both_resets(int length, int sens_length);
     int sens_left;
     sens_rst_n = 1'b0;
@@ -1670,7 +1650,7 @@ module pb_top_tb;
              $realtime + period_ns / 2.0 <= copy_time + (offset + 1) * period_ns));
   endtask
 
-  // Asserts sens_rst_n from the sensor edge offset edges after the next copy
+  // sens_rst_n around a copy
   task automatic sens_reset_at_copy(int offset, int length);
     int first;
     first = sensor_copy_offset();
@@ -1687,9 +1667,7 @@ module pb_top_tb;
     sens_rst_n = 1'b1;
   endtask
 
-  // Sensor crossing: resets after even and odd numbers of copies, rst_n
-  // released while the flag has long been 1, and each reset in each cycle
-  // of a code transfer, with SENSOR polled throughout
+  // Sensor crossing
   task automatic test_sensor();
     int first;
     watchdog_cycles = 14000;
