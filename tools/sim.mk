@@ -33,7 +33,12 @@ POPPY_FLAGS := --timescale $(SIM_TIMESCALE) --threads 1 --build-threads $(SIM_TH
 
 .PHONY: sim sim-verilator sim-poppy sim-one
 
-sim: sim-verilator sim-poppy
+# Both simulators run even when the first one fails
+sim:
+	@status=0; \
+	$(MAKE) --no-print-directory sim-verilator || status=1; \
+	$(MAKE) --no-print-directory sim-poppy || status=1; \
+	exit $$status
 
 $(SIM_DIR)/runs.txt: $(SIM_DESIGN)
 	@mkdir -p $(@D)
