@@ -8,6 +8,9 @@
 module bank_alloc (
   input  logic       clk,
   input  logic       reset_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic       check_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic       scan_en,
   input  logic       write_valid,
   input  logic [1:0] write_len,
@@ -291,9 +294,10 @@ module bank_alloc (
     result_slot <= write_slot;
   end
 
-  // Invariants
+  // Invariants. The registered reset is itself unknown at the first edge,
+  // so the checks also wait for the reset pin, which is low from power-up.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!(write_valid && read_valid));
       assert (!write_open || row_free[free_row]);
       assert (free_rows == 9'($countones(row_free)));

@@ -105,6 +105,7 @@ module pb_bank (
   bank_alloc u_alloc (
     .clk           (clk),
     .reset_n       (reset_n),
+    .check_enable  (reset_n & rst_n),
     .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_len     (write_len),
