@@ -13,9 +13,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pb_top_tb",
     "files": [
@@ -29,6 +37,8 @@
       "rtl/top/pb_sensor_if.sv",
       "rtl/top/pb_top.sv",
       "models/pvt_sensor.sv",
+      "models/fakeram_256x128.sv",
+      "models/fakeram_256x64.sv",
       "tb/pb_ref_pkg.sv",
       "tb/pb_top_tb.sv"
     ],
@@ -36,13 +46,39 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.g_bank[0].u_bank",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=fill",
+      "+test=pairs",
+      "+test=bad_handles",
+      "+test=registers",
+      "+test=resets",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=sensor"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/pb_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pb_bank/config.mk", "sdc": ["flow/pb_bank/pb_bank_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pb_bank/config.mk",
+    "sdc": [
+      "flow/pb_bank/pb_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
