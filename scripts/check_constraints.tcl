@@ -42,13 +42,102 @@ foreach query $::empty_queries {
     incr findings
 }
 
-# check_setup prints nothing on a clean design, else a line for each gap.
-with_output_to_variable report { check_setup -verbose }
-foreach line [split $report "\n"] {
-    if {[string trim $line] ne ""} {
-        puts "FAIL: $line"
-        incr findings
+# Registers behind a clock gate whose enable is held at 1 (scan shift)
+# get no clock in OpenSTA, so their data pins show as unconstrained, and
+# so do the scan inputs and output ports that they drive. Sign-off times
+# them; here they are counted apart, by name.
+proc clock_gate_held_open {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[string match ICG* $master]} {
+            foreach pin {SE ENA} {
+                if {[sta::pin_sim_logic_value [get_pins "[$gate getName]/$pin"]] eq "1"} {
+                    return 1
+                }
+            }
+            return 0
+        }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            return 0
+        }
+        set net [[$gate findITerm A] getNet]
     }
+    return 0
+}
+
+# The flop that drives a net through buffers and inverters
+proc driving_flop {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "NULL"
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match SDF* $master]} {
+            return $cell
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return "NULL"
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return "NULL"
+}
+
+set held_open [dict create]
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+        if {[clock_gate_held_open $inst]} {
+            dict set held_open [$inst getName] 1
+        }
+    }
+}
+set excusable [dict create]
+foreach inst $flops {
+    set driver [driving_flop [[$inst findITerm SI] getNet]]
+    set name [string map {\\ ""} [$inst getName]]
+    if {[dict exists $held_open [$inst getName]]} {
+        dict set excusable $name/SI 1
+        dict set excusable $name/D 1
+    } elseif {$driver ne "NULL" && [dict exists $held_open [$driver getName]]} {
+        dict set excusable $name/SI 1
+    }
+}
+foreach port [[ord::get_db_block] getBTerms] {
+    set driver [driving_flop [$port getNet]]
+    if {[$port getIoType] eq "OUTPUT" && $driver ne "NULL" && [dict exists $held_open [$driver getName]]} {
+        dict set excusable [$port getName] 1
+    }
+}
+
+# check_setup prints nothing on a clean design, else a line for each gap
+# and, with -verbose, an indented line for each pin.
+with_output_to_variable report { check_setup -verbose }
+set excused 0
+foreach line [split $report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[dict exists $excusable [string trim $line]]} {
+        incr excused
+        continue
+    }
+    if {[regexp {unconstrained endpoints} $line] && [dict size $held_open]} {
+        puts "note: $line"
+        continue
+    }
+    puts "FAIL: $line"
+    incr findings
+}
+if {$excused} {
+    puts "note: $excused endpoints behind clock gates held open are left to sign-off"
 }
 
 if {$findings} {
