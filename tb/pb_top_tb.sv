@@ -10,7 +10,7 @@ module pb_top_tb;
   string test_name = "workload";
   int seed = 1;
   int max_errors = 3;
-  int watchdog_cycles = 30000;
+  int watchdog_cycles = 20000;
   real period_ns = 1.0;
 
   // Clocks
@@ -997,7 +997,7 @@ module pb_top_tb;
     int beats_before;
     real write_rate;
     real read_rate;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 4000;
     window = 2000;
     start_traffic();
     read_after = 24;
@@ -1018,7 +1018,7 @@ module pb_top_tb;
 
   // Mixed random traffic
   task automatic test_random();
-    watchdog_cycles = 12000;
+    watchdog_cycles = 6000;
     drive_registers = 1;
     register_percent = 8;
     register_writes = 1;
@@ -1144,7 +1144,7 @@ module pb_top_tb;
   // Near-full buffer
   task automatic test_fill();
     int histogram [MAX_BANKS + 1];
-    watchdog_cycles = 16000;
+    watchdog_cycles = 8000;
     full_beats = 1;
     error_percent = 2;
     drive_handles = 1;
@@ -1242,7 +1242,7 @@ module pb_top_tb;
   // Same-bank pairs and far and near banks
   task automatic test_pairs();
     int far_near [8][2] = '{'{6, 1}, '{3, 4}, '{7, 0}, '{2, 5}, '{6, 0}, '{0, 6}, '{7, 1}, '{1, 7}};
-    watchdog_cycles = 6000;
+    watchdog_cycles = 2500;
     preload(480);
     drive_reads = 0;
 
@@ -1303,7 +1303,7 @@ module pb_top_tb;
     int coincident;
     int row;
     int wrapped;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 2000;
 
     // Beats with ingress parity errors are stored poisoned
     error_percent = 30;
@@ -1428,7 +1428,7 @@ module pb_top_tb;
   task automatic test_registers();
     logic [7:0] read_only [$] = '{8'h00, 8'h01, 8'h02, 8'h08, 8'h0f, 8'h20, 8'h03, 8'h18, 8'h21, 8'h80, 8'hff};
     struct packed { logic write; logic [7:0] addr; } overlap [9];
-    watchdog_cycles = 6000;
+    watchdog_cycles = 2500;
     take_registers();
     read_all_registers();
     foreach (read_only[index])
@@ -1544,7 +1544,7 @@ module pb_top_tb;
 
   // Resets in mid-traffic
   task automatic test_resets();
-    watchdog_cycles = 10000;
+    watchdog_cycles = 5000;
     drive_registers = 1;
     register_percent = 10;
     error_percent = 3;
@@ -1670,7 +1670,7 @@ module pb_top_tb;
   // Sensor crossing
   task automatic test_sensor();
     int first;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 10000;
     drive_handles = 1;
     handle_percent = 100;
     drive_writes = 1;
