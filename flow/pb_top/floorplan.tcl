@@ -86,41 +86,51 @@ set keepout_ly [expr {[ord::dbu_to_microns [$sensor_box yMin]] - $halo}]
 set keepout_ux [expr {[ord::dbu_to_microns [$sensor_box xMax]] + $halo}]
 set keepout_uy [expr {[ord::dbu_to_microns [$sensor_box yMax]] + $halo}]
 
-# Placement blockage
-# The strips beside the keep-out are narrower than a tap spacing, so the
-# blockage spans the whole column over the keep-out's height. They carry
-# sens_clk and sens_rst_n down from the north edge.
-create_blockage -region [list $column_lx $keepout_ly $column_ux $keepout_uy]
-
-# Rows under the blockage are cut away, because the tap step places taps
+# Rows under a blockage are cut away, because the tap step places taps
 # and end caps in every row it finds, blockage or not.
-set cut_lx [ord::microns_to_dbu $column_lx]
-set cut_ly [ord::microns_to_dbu $keepout_ly]
-set cut_ux [ord::microns_to_dbu $column_ux]
-set cut_uy [ord::microns_to_dbu $keepout_uy]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $cut_ly || [$box yMin] >= $cut_uy || [$box xMax] <= $cut_lx || [$box xMin] >= $cut_ux} {
-    continue
-  }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set site_width [$row getSpacing]
-  set row_lx [$box xMin]
-  set row_ux [$box xMax]
-  set row_y [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($cut_lx - $row_lx) / $site_width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $row_lx $row_y $orient HORIZONTAL $west_sites $site_width
-  }
-  set east_lx [expr {$row_lx + $site_width * (($cut_ux - $row_lx + $site_width - 1) / $site_width)}]
-  set east_sites [expr {($row_ux - $east_lx) / $site_width}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_lx $row_y $orient HORIZONTAL $east_sites $site_width
+proc cut_rows {lx ly ux uy} {
+  set block [ord::get_db_block]
+  set cut_lx [ord::microns_to_dbu $lx]
+  set cut_ly [ord::microns_to_dbu $ly]
+  set cut_ux [ord::microns_to_dbu $ux]
+  set cut_uy [ord::microns_to_dbu $uy]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_ly || [$box yMin] >= $cut_uy || [$box xMax] <= $cut_lx || [$box xMin] >= $cut_ux} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set site_width [$row getSpacing]
+    set row_lx [$box xMin]
+    set row_ux [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($cut_lx - $row_lx) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_lx $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_lx [expr {$row_lx + $site_width * (($cut_ux - $row_lx + $site_width - 1) / $site_width)}]
+    set east_sites [expr {($row_ux - $east_lx) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_lx $row_y $orient HORIZONTAL $east_sites $site_width
+    }
   }
 }
+
+# Placement blockages in the column
+# The strips beside the keep-out are narrower than a tap spacing, so the
+# keep-out's blockage spans the whole column. They carry sens_clk and
+# sens_rst_n down from the north edge. Below the keep-out only a 30 um
+# band is left for the sensor interface: cells further down the column
+# could reach the strip only over the banks, where M7 is the one layer
+# left to the top.
+create_blockage -region [list $column_lx $keepout_ly $column_ux $keepout_uy]
+cut_rows $column_lx $keepout_ly $column_ux $keepout_uy
+set interface_ly [expr {$keepout_ly - 30.0}]
+create_blockage -region [list $column_lx $bank_y $column_ux $interface_ly]
+cut_rows $column_lx $bank_y $column_ux $interface_ly
 
 # Routing blockages over the keep-out
 # M1 to M5 are closed over the sensor and its halo, but for the M5 tracks of
