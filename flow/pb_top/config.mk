@@ -74,9 +74,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
-# Port registers must stand within 30 ps of the tree's mean arrival, so
-# the tree's skew is bounded to that instead of being spent on paths.
-export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
