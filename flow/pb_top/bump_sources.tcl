@@ -6,9 +6,13 @@ set die_ux [ord::dbu_to_microns [$die xMax]]
 set die_uy [ord::dbu_to_microns [$die yMax]]
 
 # Strap centres and extents of one net on one layer, in um
-proc straps {net layer} {
+proc straps {name layer} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "bump_sources: the design has no net $name, so the grid is not built yet"
+  }
   set found {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+  foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
         continue

@@ -14,9 +14,13 @@ set keepout_ly [expr {[$sensor_box yMin] - $halo}]
 set keepout_ux [expr {[$sensor_box xMax] + $halo}]
 set keepout_uy [expr {[$sensor_box yMax] + $halo}]
 
-proc boxes_on {net layer} {
+proc boxes_on {name layer} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "sensor_grid: the design has no net $name, so the grid is not built yet"
+  }
   set found {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+  foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
         lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -29,10 +33,9 @@ proc boxes_on {net layer} {
 # Ground joins
 # Each VSS strap of the sensor's M8 mesh is extended west and east to the
 # core strap on the same track, so the sensor's ground is one net in metal.
-set ground [$block findNet VSS]
-set join [odb::dbSWire_create $ground ROUTED]
-set m8 [$tech findLayer M8]
 set straps [boxes_on VSS M8]
+set join [odb::dbSWire_create [$block findNet VSS] ROUTED]
+set m8 [$tech findLayer M8]
 set joins 0
 foreach strap $straps {
   lassign $strap lx ly ux uy
