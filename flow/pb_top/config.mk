@@ -79,5 +79,11 @@ export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
+# Final report, with the drop of both supplies
+export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL_DIR)/final_report.tcl
+export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SENSOR $(VOLTAGE)
+
 # Floorplan and scan targets of the checks
 export CHECK_MACRO_ORIENTATIONS = R0
+# The sensor and its 5 um halo, where the floorplan places them
+export CHECK_KEEPOUTS = {330.520 306.410 364.520 346.410}
