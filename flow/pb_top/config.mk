@@ -85,5 +85,7 @@ export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SENSOR $(VOLTAGE)
 
 # Floorplan and scan targets of the checks
 export CHECK_MACRO_ORIENTATIONS = R0
-# The sensor and its 5 um halo, where the floorplan places them
-export CHECK_KEEPOUTS = {330.520 306.410 364.520 346.410}
+# The sensor's 5 um halo where the floorplan places it: south, north, west
+# and east of the sensor (335.52 311.41 359.52 341.41)
+export CHECK_KEEPOUTS = {330.520 306.410 364.520 311.410} {330.520 341.410 364.520 346.410} \
+  {330.520 311.410 335.520 341.410} {359.520 311.410 364.520 341.410}
