@@ -58,10 +58,6 @@ set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # clk: scan
-# scan_in reaches only scan inputs of flops, which scan_en = 0 deselects,
-# and the tester ignores scan_out outside shift, so no functional path
-# starts or ends at them in this mode. They keep a delay all the same, so
-# that every port stays constrained.
 set clk_scan_inputs {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 40} {incr chain} {
@@ -72,15 +68,22 @@ set_input_delay {*}$outside -max 500 $clk_scan_inputs
 set_input_delay {*}$outside -min 0 $clk_scan_inputs
 set_output_delay {*}$outside -max 500 $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+
+# scan_in and scan_out carry data only in shift, when clk runs at 200 MHz,
+# and flops take nothing at their scan inputs while scan_en is low. In this
+# mode their paths get the five clk periods of a shift cycle, with hold
+# kept at the launching edge.
+set_multicycle_path 5 -setup -from [get_ports scan_in*]
+set_multicycle_path 4 -hold -from [get_ports scan_in*]
+set_multicycle_path 5 -setup -to [get_ports scan_out*]
+set_multicycle_path 4 -hold -to [get_ports scan_out*]
 
 # sens_clk: sensor reset
 set sensor_outside [at_mean_arrival sens_clk]
 set_input_delay {*}$sensor_outside -max 10000 [get_ports sens_rst_n]
 set_input_delay {*}$sensor_outside -min 0 [get_ports sens_rst_n]
 
-# sens_clk: scan chain 40, under the false paths above
+# sens_clk: scan chain 40, under the multicycle paths above
 set_input_delay {*}$sensor_outside -max 10000 [get_ports {scan_in[40]}]
 set_input_delay {*}$sensor_outside -min 0 [get_ports {scan_in[40]}]
 set_output_delay {*}$sensor_outside -max 10000 [get_ports {scan_out[40]}]
