@@ -225,7 +225,8 @@ same bank, port 0's request goes ahead and port 1's is held for one cycle, so
 its beat arrives in cycle 8. In the cycle after such a pair both ``rq0_ready``
 and ``rq1_ready`` are low, so the held request never meets a newer one. The
 readies are registers computed from the bank fields of the requests at the
-pins. Both readies are low during ``rst_n`` and high otherwise.
+pins. Both readies are low while the block is in reset (see `Resets`_) and
+high otherwise.
 
 The read ports have no ready: the queue manager issues only requests whose
 beats it can take.
@@ -283,7 +284,7 @@ for exactly one cycle, two cycles later, with ``reg_rdata`` for a read. A write
 takes effect at the end of the cycle after ``reg_req``. A read returns the
 register's value at the end of the cycle after ``reg_req``. A ``reg_req`` that
 comes while an access is outstanding (up to and including its ``reg_ack``
-cycle) is ignored and gets no ack. During ``rst_n`` every ``reg_req`` is
+cycle) is ignored and gets no ack. While the block is in reset every ``reg_req`` is
 ignored. ``reg_rdata`` is zero in every cycle without ``reg_ack``.
 
 Unmapped addresses read as zero, and writes to them or to read-only registers
@@ -354,9 +355,11 @@ have no effect. Each access is acknowledged.
 The counters are 32 bits wide and wrap. A write to a counter clears it,
 whatever the data (the name RW1C stands for this). In the cycle in which a
 clear takes effect, the counter takes the number of events of that cycle, so
-no event is lost. Write beats are counted in cycle 1, their ingress parity
-errors in cycle 2, read beats and their errors in the cycle in which the beat
-is on the read port, and held requests in cycle 1. All counters are cleared by ``rst_n``.
+no event is lost. Each event is registered beside its source before it is
+counted: write beats are counted in cycle 2, their ingress parity errors in
+cycle 3, read beats and their errors in the cycle after the beat is on the
+read port, and held requests in cycle 2. All counters are cleared by
+``rst_n``.
 
 Sensor codes
 ------------
@@ -402,11 +405,19 @@ After power-up both resets must be asserted together, and ``rst_n`` must stay
 asserted for at least 16 ``clk`` cycles after ``sens_rst_n`` has been low for
 two ``sens_clk`` edges, so that the flag synchronizer holds a known value.
 
-No port takes a transfer while the logic behind it is in reset. In the first
-cycle after ``rst_n`` is sampled high, ``wrN_ready`` and ``rqN_ready`` are
-high and a ``reg_req`` is taken. Beats, handles and requests in flight when
-``rst_n`` is asserted are dropped: no handle or read beat of them appears
-afterwards.
+``rst_n`` reaches the block's registers through two register stages (one
+beside the pin, one beside each group of loads), because no single cycle can
+carry it across the die. Call E the first clock edge that samples ``rst_n``
+low, and F the first edge that samples it high again. From the third edge
+after E (E+2) until F+2, every ready, ``hdN_valid``, ``rdN_valid`` and
+``reg_ack`` is low, and ``reg_req`` is ignored. Transfers taken between E and
+E+2 are dropped with everything else in flight. In the cycle that starts at
+edge F+2, ``wrN_ready`` and ``rqN_ready`` are high (the write readies as the
+eligible banks allow) and a ``reg_req`` is taken.
+
+No port takes a transfer while the logic behind it is in reset. Beats,
+handles and requests in flight when the reset reaches the logic are dropped:
+no handle or read beat of them appears afterwards.
 
 Scan
 ----
