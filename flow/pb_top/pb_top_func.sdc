@@ -71,11 +71,13 @@ set_output_delay {*}$outside -min 0 $clk_scan_outputs
 
 # scan_in and scan_out carry data only in shift, when clk runs at 200 MHz,
 # and flops take nothing at their scan inputs while scan_en is low. In this
-# mode their paths get the five clk periods of a shift cycle, with hold
-# kept at the launching edge.
+# mode their paths get the five clk periods of a shift cycle.
 set_multicycle_path 5 -setup -from [get_ports scan_in*]
+# Hold of the scan inputs stays at the launching edge.
 set_multicycle_path 4 -hold -from [get_ports scan_in*]
+# scan_out gets the same shift cycle as scan_in.
 set_multicycle_path 5 -setup -to [get_ports scan_out*]
+# Hold of the scan outputs stays at the launching edge.
 set_multicycle_path 4 -hold -to [get_ports scan_out*]
 
 # sens_clk: sensor reset
@@ -93,7 +95,7 @@ set_output_delay {*}$sensor_outside -min 0 [get_ports {scan_out[40]}]
 # The held codes and valid bit are loaded into clk registers only two or
 # more cycles after the synchronized flag toggles, and the flag and alive
 # bits enter two-flop synchronizers. The data path is bounded to one clk
-# period so that every held bit has settled before the load, and hold does
-# not apply to a crossing between unrelated clocks.
+# period so that every held bit has settled before the load.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks sens_clk] -to [get_clocks clk]
+# Hold does not apply between these unrelated clocks; the bound above stays.
 set_false_path -hold -from [get_clocks sens_clk] -to [get_clocks clk]

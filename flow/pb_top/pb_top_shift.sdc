@@ -86,7 +86,7 @@ set_output_delay {*}$sensor_outside -min 0 [get_ports {scan_out[40]}]
 # The held codes and valid bit are loaded into clk registers only two or
 # more cycles after the synchronized flag toggles, and the flag and alive
 # bits enter two-flop synchronizers. The data path is bounded to one clk
-# period so that every held bit has settled before the load, and hold does
-# not apply to a crossing between unrelated clocks.
+# period so that every held bit has settled before the load.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks sens_clk] -to [get_clocks clk]
+# Hold does not apply between these unrelated clocks; the bound above stays.
 set_false_path -hold -from [get_clocks sens_clk] -to [get_clocks clk]
