@@ -20,8 +20,9 @@ the east end under the hd and rq pins.
 Runs
 ----
 
-Each run went from the floorplan to global routing, except the first.
-Setup WNS and the failing endpoints are read after the clock tree and its
+Each run went from the floorplan to global routing, except the first and
+the trial, which stopped after the clock tree. The RTL moved on between
+runs 1 and 2 only. Setup WNS and the failing endpoints are read after the clock tree and its
 timing repair, which is the first timing repair of this flow.
 
 .. list-table::
