@@ -21,8 +21,9 @@ Runs
 ----
 
 Each run went from the floorplan to global routing, except the first and
-the trial, which stopped after the clock tree. The RTL moved on between
-runs 1 and 2 only. Setup WNS and the failing endpoints are read after the clock tree and its
+the trial, which stopped after the clock tree. The RTL moved on after run
+1 and again after run 2, and the trial and runs 3 to 5 share one netlist.
+Setup WNS and the failing endpoints are read after the clock tree and its
 timing repair, which is the first timing repair of this flow.
 
 .. list-table::
