@@ -1,5 +1,5 @@
 # Top level pb_top, as built by the flow
-include = "signoff/pb_top.limits.toml"
+include = ["signoff/pb_top.limits.toml", "flow/pb_top/bump_sources.toml"]
 design = "designs/pb_top.json"
 patience = 4
 
@@ -47,6 +47,9 @@ reason = "the copy flag and the alive bit of the sensor side, each a single bit 
 scheme = "qualified"
 from = ["u_sensor_if.held_temp", "u_sensor_if.held_volt", "u_sensor_if.held_valid"]
 reason = "the held codes change only on the sensor edge that toggles the flag, and the clk side loads them on the synchronized flag edge"
+
+[routing]
+top_supply_layer = "M9"
 
 [[inserted]]
 hold = { scan_en = 0 }
