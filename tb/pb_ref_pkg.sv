@@ -556,13 +556,14 @@ package pb_ref_pkg;
     return 1;
   endfunction
 
-  // Sensor crossing. We replay the sensor side for each offset of the first
-  // copy (15 to 17 edges after the reset) and the clk side for each delay of
-  // the flag and alive synchronizers (1 to 8 edges). Every SENSOR read drops
-  // the choices that disagree with it, so the crossing is checked exactly
-  // without fixing its latency in advance.
+  // Sensor crossing. The sensor side is replayed exactly: edges count from
+  // the first one that samples sens_rst_n high, so the first copy, sixteen
+  // edges after the last reset edge, is edge 15, and one follows every 16
+  // edges. The clk side is replayed for each delay of the flag and alive
+  // synchronizers (1 to 8 edges), which the interface leaves open, and every
+  // SENSOR read drops the delays that disagree with it.
   localparam int COPY_FIRST = 15;
-  localparam int COPY_CHOICES = 3;
+  localparam int COPY_PERIOD = 16;
   localparam int SYNC_CHOICES = 8;
   localparam int HISTORY = 16;
 
@@ -574,35 +575,33 @@ package pb_ref_pkg;
 
   int sensor_edges_since_reset = -100000;
   bit sensor_in_reset = 0;
-  bit side_flag [COPY_CHOICES];
-  bit side_alive [COPY_CHOICES];
-  sensor_t side_hold [COPY_CHOICES];
-  logic [19:0] side_captured [COPY_CHOICES];
-  bit flag_ring [COPY_CHOICES][HISTORY];
-  bit alive_ring [COPY_CHOICES][HISTORY];
+  bit side_flag = 0;
+  bit side_alive = 0;
+  sensor_t side_hold = '0;
+  logic [19:0] side_captured = '0;
+  bit flag_ring [HISTORY];
+  bit alive_ring [HISTORY];
   int clk_edges = 0;
-  sensor_t copy_state [COPY_CHOICES][SYNC_CHOICES][SYNC_CHOICES];
-  sensor_t copy_history [4][COPY_CHOICES][SYNC_CHOICES][SYNC_CHOICES];
-  bit choice_alive [COPY_CHOICES][SYNC_CHOICES][SYNC_CHOICES];
+  sensor_t copy_state [SYNC_CHOICES][SYNC_CHOICES];
+  sensor_t copy_history [4][SYNC_CHOICES][SYNC_CHOICES];
+  bit choice_alive [SYNC_CHOICES][SYNC_CHOICES];
 
   function automatic void sensor_init();
-    for (int copy = 0; copy < COPY_CHOICES; copy++) begin
-      side_flag[copy] = 0;
-      side_alive[copy] = 0;
-      side_hold[copy] = '0;
-      side_captured[copy] = '0;
-      for (int index = 0; index < HISTORY; index++) begin
-        flag_ring[copy][index] = 0;
-        alive_ring[copy][index] = 0;
-      end
-      for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
-        for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++) begin
-          copy_state[copy][flag_delay][alive_delay] = '0;
-          choice_alive[copy][flag_delay][alive_delay] = 1;
-          for (int back = 0; back < 4; back++)
-            copy_history[back][copy][flag_delay][alive_delay] = '0;
-        end
+    side_flag = 0;
+    side_alive = 0;
+    side_hold = '0;
+    side_captured = '0;
+    for (int index = 0; index < HISTORY; index++) begin
+      flag_ring[index] = 0;
+      alive_ring[index] = 0;
     end
+    for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
+      for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++) begin
+        copy_state[flag_delay][alive_delay] = '0;
+        choice_alive[flag_delay][alive_delay] = 1;
+        for (int back = 0; back < 4; back++)
+          copy_history[back][flag_delay][alive_delay] = '0;
+      end
     sensor_edges_since_reset = -100000;
     sensor_in_reset = 0;
     clk_edges = 0;
@@ -619,52 +618,47 @@ package pb_ref_pkg;
     end else begin
       sensor_edges_since_reset++;
     end
-    for (int copy = 0; copy < COPY_CHOICES; copy++) begin
-      if (sensor_in_reset) begin
-        side_flag[copy] = 0;
-        side_alive[copy] = 0;
-        side_hold[copy] = '0;
-        side_captured[copy] = '0;
-      end else begin
-        int since;
-        since = sensor_edges_since_reset - (COPY_FIRST + copy);
-        side_alive[copy] = 1;
-        if (since >= 0 && since % 16 == 0) begin
-          side_hold[copy] = {1'b1, side_captured[copy]};
-          side_flag[copy] = !side_flag[copy];
-        end
-        side_captured[copy] = codes;
+    if (sensor_in_reset) begin
+      side_flag = 0;
+      side_alive = 0;
+      side_hold = '0;
+      side_captured = '0;
+    end else begin
+      int since;
+      since = sensor_edges_since_reset - COPY_FIRST;
+      side_alive = 1;
+      if (since >= 0 && since % COPY_PERIOD == 0) begin
+        side_hold = {1'b1, side_captured};
+        side_flag = !side_flag;
       end
+      side_captured = codes;
     end
   endfunction
 
   // Rising edge of clk
   function automatic void sensor_clk_edge(logic reset_n);
     clk_edges++;
-    for (int copy = 0; copy < COPY_CHOICES; copy++) begin
-      flag_ring[copy][clk_edges % HISTORY] = side_flag[copy];
-      alive_ring[copy][clk_edges % HISTORY] = side_alive[copy];
-    end
-    for (int copy = 0; copy < COPY_CHOICES; copy++)
-      for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
-        for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++) begin
-          sensor_t state;
-          bit flag_now;
-          bit flag_before;
-          bit alive;
-          state = copy_state[copy][flag_delay][alive_delay];
-          flag_now = flag_ring[copy][(clk_edges - flag_delay + HISTORY) % HISTORY];
-          flag_before = flag_ring[copy][(clk_edges - flag_delay - 1 + HISTORY) % HISTORY];
-          alive = alive_ring[copy][(clk_edges - alive_delay + HISTORY) % HISTORY];
-          if (reset_n !== 1'b1)
-            state = '0;
-          else if (flag_now != flag_before)
-            state = side_hold[copy];
-          if (!alive)
-            state.valid = 0;
-          copy_state[copy][flag_delay][alive_delay] = state;
-          copy_history[clk_edges % 4][copy][flag_delay][alive_delay] = state;
-        end
+    flag_ring[clk_edges % HISTORY] = side_flag;
+    alive_ring[clk_edges % HISTORY] = side_alive;
+    for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
+      for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++) begin
+        sensor_t state;
+        bit flag_now;
+        bit flag_before;
+        bit alive;
+        state = copy_state[flag_delay][alive_delay];
+        flag_now = flag_ring[(clk_edges - flag_delay + HISTORY) % HISTORY];
+        flag_before = flag_ring[(clk_edges - flag_delay - 1 + HISTORY) % HISTORY];
+        alive = alive_ring[(clk_edges - alive_delay + HISTORY) % HISTORY];
+        if (reset_n !== 1'b1)
+          state = '0;
+        else if (flag_now != flag_before)
+          state = side_hold;
+        if (!alive)
+          state.valid = 0;
+        copy_state[flag_delay][alive_delay] = state;
+        copy_history[clk_edges % 4][flag_delay][alive_delay] = state;
+      end
   endfunction
 
   function automatic bit contains(string text, string part);
@@ -680,78 +674,52 @@ package pb_ref_pkg;
     string expected;
     kept = 0;
     expected = "";
-    for (int copy = 0; copy < COPY_CHOICES; copy++)
-      for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
-        for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++)
-          if (choice_alive[copy][flag_delay][alive_delay]) begin
-            sensor_t state;
-            bit match;
-            state = copy_history[edge_number % 4][copy][flag_delay][alive_delay];
-            match = value[30:20] === 11'd0 && value[31] === state.valid &&
-                    (!state.valid || value[19:0] === {state.volt, state.temp});
-            if (match) begin
-              kept++;
-            end else begin
-              string choice;
-              choice = state.valid ? $sformatf(" valid %05h", {state.volt, state.temp}) : " not valid";
-              if (expected.len() < 120 && !contains(expected, choice))
-                expected = {expected, choice};
-            end
+    for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
+      for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++)
+        if (choice_alive[flag_delay][alive_delay]) begin
+          sensor_t state;
+          bit match;
+          state = copy_history[edge_number % 4][flag_delay][alive_delay];
+          match = value[30:20] === 11'd0 && value[31] === state.valid &&
+                  (!state.valid || value[19:0] === {state.volt, state.temp});
+          if (match) begin
+            kept++;
+          end else begin
+            string choice;
+            choice = state.valid ? $sformatf(" valid %05h", {state.volt, state.temp}) : " not valid";
+            if (expected.len() < 120 && !contains(expected, choice))
+              expected = {expected, choice};
           end
+        end
     if (kept == 0)
       return $sformatf("SENSOR read %08h, expected%s", value, expected);
-    for (int copy = 0; copy < COPY_CHOICES; copy++)
-      for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
-        for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++)
-          if (choice_alive[copy][flag_delay][alive_delay]) begin
-            sensor_t state;
-            state = copy_history[edge_number % 4][copy][flag_delay][alive_delay];
-            if (!(value[31] === state.valid && (!state.valid || value[19:0] === {state.volt, state.temp})))
-              choice_alive[copy][flag_delay][alive_delay] = 0;
-          end
+    for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
+      for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++)
+        if (choice_alive[flag_delay][alive_delay]) begin
+          sensor_t state;
+          state = copy_history[edge_number % 4][flag_delay][alive_delay];
+          if (!(value[31] === state.valid && (!state.valid || value[19:0] === {state.volt, state.temp})))
+            choice_alive[flag_delay][alive_delay] = 0;
+        end
     return "";
-  endfunction
-
-  // First copy offset, once the reads fix it
-  function automatic int sensor_copy_offset();
-    int found;
-    found = -1;
-    for (int copy = 0; copy < COPY_CHOICES; copy++)
-      for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
-        for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++)
-          if (choice_alive[copy][flag_delay][alive_delay]) begin
-            if (found >= 0 && found != COPY_FIRST + copy)
-              return -1;
-            found = COPY_FIRST + copy;
-          end
-    return found;
   endfunction
 
   // Open choices, by delay
   function automatic string sensor_choices();
-    bit first [COPY_CHOICES];
     bit flag [SYNC_CHOICES];
     bit alive [SYNC_CHOICES];
     string text;
     for (int index = 0; index < SYNC_CHOICES; index++) begin
       flag[index] = 0;
       alive[index] = 0;
-      if (index < COPY_CHOICES)
-        first[index] = 0;
     end
-    for (int copy = 0; copy < COPY_CHOICES; copy++)
-      for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
-        for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++)
-          if (choice_alive[copy][flag_delay][alive_delay]) begin
-            first[copy] = 1;
-            flag[flag_delay] = 1;
-            alive[alive_delay] = 1;
-          end
-    text = " first copy";
-    for (int copy = 0; copy < COPY_CHOICES; copy++)
-      if (first[copy])
-        text = {text, $sformatf(" %0d", COPY_FIRST + copy)};
-    text = {text, ", flag"};
+    for (int flag_delay = 0; flag_delay < SYNC_CHOICES; flag_delay++)
+      for (int alive_delay = 0; alive_delay < SYNC_CHOICES; alive_delay++)
+        if (choice_alive[flag_delay][alive_delay]) begin
+          flag[flag_delay] = 1;
+          alive[alive_delay] = 1;
+        end
+    text = " flag";
     for (int index = 0; index < SYNC_CHOICES; index++)
       if (flag[index])
         text = {text, $sformatf(" %0d", index + 1)};

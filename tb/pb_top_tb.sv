@@ -100,29 +100,24 @@ module pb_top_tb;
     .scan_out(scan_out)
   );
 
-  // Sensor side: record the codes that the sensor shows between edges and
-  // change them well away from the copies, which fall 15 to 17 edges after
-  // the reset and every 16 edges after that.
+  // Sensor side: record the codes that the sensor shows between edges, and
+  // change both codes 11 ns after every edge by an odd step. Each copy then
+  // holds codes of its own, so a copy on a wrong edge reads wrong, and so
+  // does a sensor clocked on the falling edge, which shows each code one
+  // cycle early.
+  localparam logic [19:0] CODE_STEP = 20'h9e3b5;
   logic [19:0] sensor_shown = '0;
 
   always @(posedge sens_clk) begin
+    logic [19:0] codes;
     sensor_edge(sens_rst_n, sensor_shown);
     sens_edge_time = $realtime;
     #5.0;
     sensor_shown = {pvt_sensor_stim::volt, pvt_sensor_stim::temp};
     #6.0;
-    if (sensor_edges_since_reset >= 0 && sensor_edges_since_reset % 16 == 8) begin
-      logic [9:0] temp;
-      logic [9:0] volt;
-      temp = 10'(random32());
-      volt = 10'(random32());
-      if (temp == pvt_sensor_stim::temp)
-        temp = ~temp;
-      if (volt == pvt_sensor_stim::volt)
-        volt = ~volt;
-      pvt_sensor_stim::temp = temp;
-      pvt_sensor_stim::volt = volt;
-    end
+    codes = sensor_shown + CODE_STEP;
+    pvt_sensor_stim::temp = codes[9:0];
+    pvt_sensor_stim::volt = codes[19:10];
   end
 
   // Traffic settings, changed by the tests
@@ -1163,6 +1158,7 @@ module pb_top_tb;
              pool_size(), free_rows[0], free_rows[1], free_rows[2], free_rows[3], free_rows[4], free_rows[5],
              free_rows[6], free_rows[7]);
     check_write_readies("full buffer");
+
     for (int bank = 0; bank < num_banks; bank++)
       reg_read(REG_FREE_ROWS + 8'(bank));
     reg_read(REG_ELIGIBLE);
@@ -1633,16 +1629,12 @@ module pb_top_tb;
   // Waits for the falling clk edge before the rising clk edge that is
   // offset edges after the first one following the next sensor copy
   task automatic wait_copy(int offset);
-    int first;
     real copy_time;
-    first = sensor_copy_offset();
-    if (first < 0)
-      first = 16;
     do begin
       @(posedge sens_clk);
       #1.0;
-    end while (!(sensor_in_reset == 0 && sensor_edges_since_reset + 1 >= first &&
-                 (sensor_edges_since_reset + 1 - first) % 16 == 0));
+    end while (!(sensor_in_reset == 0 && sensor_edges_since_reset + 1 >= COPY_FIRST &&
+                 (sensor_edges_since_reset + 1 - COPY_FIRST) % COPY_PERIOD == 0));
     copy_time = sens_edge_time + 20.0;
     do
       @(negedge clk);
@@ -1652,15 +1644,11 @@ module pb_top_tb;
 
   // sens_rst_n around a copy
   task automatic sens_reset_at_copy(int offset, int length);
-    int first;
-    first = sensor_copy_offset();
-    if (first < 0)
-      first = 16;
     do begin
       @(posedge sens_clk);
       #1.0;
-    end while (!(sensor_in_reset == 0 && sensor_edges_since_reset + 1 - offset >= first &&
-                 (sensor_edges_since_reset + 1 - offset - first) % 16 == 0));
+    end while (!(sensor_in_reset == 0 && sensor_edges_since_reset + 1 - offset >= COPY_FIRST &&
+                 (sensor_edges_since_reset + 1 - offset - COPY_FIRST) % COPY_PERIOD == 0));
     @(negedge sens_clk);
     sens_rst_n = 1'b0;
     repeat (length) @(negedge sens_clk);
@@ -1669,7 +1657,6 @@ module pb_top_tb;
 
   // Sensor crossing
   task automatic test_sensor();
-    int first;
     watchdog_cycles = 10000;
     drive_handles = 1;
     handle_percent = 100;
@@ -1680,10 +1667,7 @@ module pb_top_tb;
     poll_sensor = 1;
 
     wait_sensor_count(38);
-    first = sensor_copy_offset();
-    $display("NOTE first copy %0d sensor cycles after sens_rst_n, choices:%s", first, sensor_choices());
-    if (first < 0)
-      fail("SENSOR reads did not fix the sensor copy timing");
+    $display("NOTE synchronizer delays left:%s", sensor_choices());
 
     // After an even and after an odd number of copies
     @(negedge sens_clk);
@@ -1697,9 +1681,9 @@ module pb_top_tb;
     sens_rst_n = 1'b1;
 
     // rst_n released after the flag has been 1 for a while
-    wait_sensor_count(first + 5);
+    wait_sensor_count(COPY_FIRST + 5);
     clk_reset(60);
-    wait_sensor_count(first + 16 + 12);
+    wait_sensor_count(COPY_FIRST + 16 + 12);
     clk_reset(200);
 
     // rst_n from each clk cycle around a transfer
@@ -1723,7 +1707,7 @@ module pb_top_tb;
     rst_n = 1'b1;
     @(negedge sens_clk);
     sens_rst_n = 1'b1;
-    wait_sensor_count(first + 4);
+    wait_sensor_count(COPY_FIRST + 4);
     wait_cycles(20);
     poll_sensor = 0;
     finish_test();
