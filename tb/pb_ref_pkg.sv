@@ -203,6 +203,10 @@ package pb_ref_pkg;
   int lowest_history_cycle [MAX_BANKS][$];
   int lowest_history_row [MAX_BANKS][$];
 
+  // Row bits that each open entry held when a write extended it
+  logic [OPEN_ROWS-1:0][7:0] entry_ones [MAX_BANKS] = '{default: '0};
+  logic [OPEN_ROWS-1:0][7:0] entry_zeros [MAX_BANKS] = '{default: '0};
+
   // Stored fragments, by bank, row and first slot
   beat_t stored [MAX_BANKS * ROWS * SLOTS];
   int stored_slots [MAX_BANKS * ROWS * SLOTS];
@@ -397,7 +401,10 @@ package pb_ref_pkg;
     for (int entry = 0; entry < OPEN_ROWS; entry++)
       if (entry_valid[bank][entry] && entry_row[bank][entry] == row)
         best = entry;
-    if (best < 0) begin
+    if (best >= 0) begin
+      entry_ones[bank][best] |= 8'(row);
+      entry_zeros[bank][best] |= ~8'(row);
+    end else begin
       replaced = -1;
       for (int entry = OPEN_ROWS - 1; entry >= 0; entry--)
         if (!entry_valid[bank][entry])

@@ -126,6 +126,7 @@ module pb_top_tb;
   int write_budget = -1;
   int error_percent = 0;
   bit full_beats = 0;
+  int single_percent = 0;
   bit drive_handles = 1;
   int handle_percent = 100;
   bit drive_reads = 0;
@@ -630,7 +631,10 @@ module pb_top_tb;
       beat[32*word +: 32] = random32();
     beat[551:512] = '0;
     if (packet_left[port] <= 0) begin
-      packet_left[port] = 1 + random_below(full_beats ? 6 : 4);
+      if (single_percent > 0 && chance(single_percent))
+        packet_left[port] = 1;
+      else
+        packet_left[port] = 1 + random_below(full_beats ? 6 : 4);
       beat[544] = 1'b1;
     end
     packet_left[port]--;
@@ -1140,7 +1144,7 @@ module pb_top_tb;
   task automatic test_fill();
     int histogram [MAX_BANKS + 1];
     watchdog_cycles = 8000;
-    full_beats = 1;
+    single_percent = 60;
     error_percent = 2;
     drive_handles = 1;
     handle_percent = 100;
@@ -1159,6 +1163,12 @@ module pb_top_tb;
              free_rows[6], free_rows[7]);
     check_write_readies("full buffer");
 
+    // Mixed fragments rotate every open entry through the row range
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int entry = 0; entry < OPEN_ROWS; entry++)
+        if (entry_ones[bank][entry] != 8'hff || entry_zeros[bank][entry] != 8'hff)
+          fail($sformatf("fill stimulus: open entry %0d of bank %0d took writes only in rows with bits %08b set and %08b clear",
+                         entry, bank, entry_ones[bank][entry], entry_zeros[bank][entry]));
     for (int bank = 0; bank < num_banks; bank++)
       reg_read(REG_FREE_ROWS + 8'(bank));
     reg_read(REG_ELIGIBLE);
@@ -1358,11 +1368,16 @@ module pb_top_tb;
     stop_reads();
     wait_quiet();
 
-    // Handles from before rst_n, read in the first cycle after it
+    // Handles from before rst_n, read in the first cycle after it. Enough
+    // full beats go to every bank to fill its four open entries, so rows
+    // 0 to 3 are opened again after the second reset while the entries
+    // still hold them from before it.
     full_beats = 1;
     clk_reset(16);
     wait_cycles(2);
-    preload(16);
+    for (int bank = 0; bank < num_banks; bank++)
+      reg_read(REG_FREE_ROWS + 8'(bank));
+    preload(96);
     wait_quiet();
     for (int bank = 0; bank < num_banks; bank++)
       while (pool[bank].size() > 0)
@@ -1388,7 +1403,7 @@ module pb_top_tb;
     rq_valid = 2'b00;
 
     // A stale handle that equals a new one reads the new beat
-    write_budget = 14;
+    write_budget = 94;
     while (write_budget != 0 || wr_valid != 0)
       @(negedge clk);
     drive_writes = 0;
