@@ -12,12 +12,12 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM models have a typical view only, so their delays and checks
-# get 10% at every corner instead of 5%.
+# The SRAM models have a typical view only, so their delays get 10% at
+# every corner instead of 5%, and their setup and hold checks grow by 10%.
 set srams [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
-set_timing_derate -early -cell_check 0.90 $srams
+set_timing_derate -early -cell_check 1.10 $srams
 set_timing_derate -late -cell_check 1.10 $srams
 
 # Every flop shifts and every clock gate is open in this mode.
