@@ -19,8 +19,8 @@ sdc = ["flow/pb_bank/pb_bank_shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
