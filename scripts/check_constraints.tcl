@@ -20,16 +20,52 @@ fail_on_error {
     read_def $::env(CHECK_DEF)
 }
 
-# Every query of the constraints must find something.
+# Every pattern of every query in the constraints must find something,
+# also where others in the same list do.
 set ::empty_queries {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$query ::checked_$query
     proc ::$query {args} [string map [list QUERY $query] {
         set found [uplevel 1 [list ::checked_QUERY {*}$args]]
-        if {![llength $found] && "-quiet" ni $args} {
+        set options [lrange $args 0 end-1]
+        set patterns [lindex $args end]
+        if {"-quiet" ni $args && "-of_objects" ni $args && [lindex $options end] ne "-filter"
+            && ![string match -* $patterns]} {
+            foreach pattern $patterns {
+                if {![llength [uplevel 1 [list ::checked_QUERY -quiet {*}$options $pattern]]]} {
+                    lappend ::empty_queries "QUERY $pattern"
+                }
+            }
+        } elseif {![llength $found] && "-quiet" ni $args} {
             lappend ::empty_queries "QUERY $args"
         }
         return $found
+    }]
+}
+
+# Port delays as the constraints set them, by port and side, and the
+# ports held by case analysis, which need none
+set ::port_delays [dict create]
+rename ::set_case_analysis ::checked_set_case_analysis
+proc ::set_case_analysis {value objects} {
+    foreach object $objects {
+        dict set ::port_delays [get_full_name $object] held 1
+    }
+    uplevel 1 [list ::checked_set_case_analysis $value $objects]
+}
+foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::checked_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+        set sides [lmap side {max min} { expr {"-$side" in $args ? $side : [continue]} }]
+        if {![llength $sides]} {
+            set sides {max min}
+        }
+        foreach port [lindex $args end] {
+            foreach side $sides {
+                dict set ::port_delays [get_full_name $port] $side 1
+            }
+        }
+        uplevel 1 [list ::checked_COMMAND {*}$args]
     }]
 }
 
@@ -138,6 +174,19 @@ foreach line [split $report "\n"] {
 }
 if {$excused} {
     puts "note: $excused endpoints behind clock gates held open are left to sign-off"
+}
+
+# Every port but the clocks and the held ones gets an early and a late delay.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [dict exists $::port_delays $name held]} continue
+    foreach side {max min} {
+        if {![dict exists $::port_delays $name $side]} {
+            puts "FAIL: $name has no -$side delay"
+            incr findings
+        }
+    }
 }
 
 if {$findings} {

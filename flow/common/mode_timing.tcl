@@ -22,7 +22,11 @@ foreach sdc $::env(MODE_SDC_FILES) {
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-    estimate_parasitics -$::env(TIMING_PARASITICS)
+    if {$::env(TIMING_PARASITICS) eq "spef"} {
+        read_spef [file rootname $::env(TIMING_ODB)].spef
+    } else {
+        estimate_parasitics -$::env(TIMING_PARASITICS)
+    }
     report_tns > $file
     report_wns >> $file
     report_worst_slack -max >> $file
