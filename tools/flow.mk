@@ -119,14 +119,14 @@ empty :=
 space := $(empty) $(empty)
 
 # Timing of a saved stage in each sign-off mode:
-#   make mode-timing TIMING_STAGE=3_5_place_dp|4_cts|5_1_grt
+#   make mode-timing TIMING_STAGE=3_5_place_dp|4_cts|5_1_grt|6_final
 TIMING_STAGE ?= 3_5_place_dp
 
 .PHONY: mode-timing
 mode-timing:
 	TIMING_ODB=$(abspath $(RESULTS))/$(TIMING_STAGE).odb TIMING_OUT=$(abspath $(REPORTS))/$(TIMING_STAGE) \
 	  TIMING_TREE=$(if $(filter 3_%,$(TIMING_STAGE)),0,1) \
-	  TIMING_PARASITICS=$(if $(filter 5_%,$(TIMING_STAGE)),global_routing,placement) \
+	  TIMING_PARASITICS=$(if $(filter 6_%,$(TIMING_STAGE)),spef,$(if $(filter 5_%,$(TIMING_STAGE)),global_routing,placement)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  flow/common/mode_timing.tcl > $(LOGS)/$(TIMING_STAGE)_modes.log 2>&1 \
 	  || { tail -20 $(LOGS)/$(TIMING_STAGE)_modes.log; exit 1; }
