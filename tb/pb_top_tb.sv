@@ -1173,22 +1173,24 @@ module pb_top_tb;
       reg_read(REG_FREE_ROWS + 8'(bank));
     reg_read(REG_ELIGIBLE);
 
-    // Three eligible banks, then four
-    raise_banks(3, 6);
-    stop_writes();
-    raise_banks(3, 6);
-    wait_quiet();
-    reg_read(REG_ELIGIBLE);
-    check_write_readies("three eligible banks");
-    if (banks_eligible() == 3)
-      check_turns();
-    else
-      fail($sformatf("could not set up three eligible banks, %0d are", banks_eligible()));
-    wait_quiet();
-    raise_banks(4, 6);
-    wait_quiet();
-    reg_read(REG_ELIGIBLE);
-    check_write_readies("four eligible banks");
+    // One bank more at a time, up to four eligible. The beat still offered
+    // from the fill is taken once three banks are eligible.
+    for (int count = banks_eligible() + 1; count <= 4; count++) begin
+      raise_banks(count, 6);
+      if (count >= 3) begin
+        stop_writes();
+        raise_banks(count, 6);
+        wait_quiet();
+      end else begin
+        wait_cycles(SETTLE_CYCLES + 4);
+      end
+      reg_read(REG_ELIGIBLE);
+      if (banks_eligible() != count)
+        fail($sformatf("could not set up %0d eligible banks, %0d are", count, banks_eligible()));
+      check_write_readies($sformatf("%0d eligible banks", count));
+      if (count == 3)
+        check_turns();
+    end
 
     // Reads on the eligible banks while both ports write
     drive_writes = 1;
