@@ -87,3 +87,5 @@ sim-poppy: $(SIM_DIR)/runs.txt $(SIM_DIR)/files.f $(SIM_FILES)
 
 sim-one: $(SIM_DIR)/verilator/$(SIM_TOP)
 	$(SIM_DIR)/verilator/$(SIM_TOP) $(RUN) $(SIM_PERIOD) | tail -n 20
+
+include tools/reset_check.mk
