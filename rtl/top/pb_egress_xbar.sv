@@ -1,10 +1,10 @@
 // Read crossbar from the banks to the two read ports.
 // Each read port collects its beats over two AND-OR chains, one from the banks
-// west of its pins and one from those east of them, and each chain ends in its
-// own register beside the port (cycle 5). The read port register ORs the two
-// halves (cycle 6), so every bank's beat passes exactly one crossbar register.
-// The bank select of every read is carried from the request bus down to the
-// chains, and a per-port copy of the valid and the half drives the clock gates.
+// west of its pins and one from those east of them. Every link of a chain is a
+// pb_xbar_link at its bank, which passes one word on toward the port, and each
+// chain ends in its own register beside the port (cycle 5). The read port
+// register ORs the two halves (cycle 6), so every bank's beat passes exactly
+// one crossbar register.
 //
 // A gated register here must go back to zero after its beat, because the read
 // port ORs the halves. Its enable therefore stays on for one cycle after each
@@ -17,6 +17,8 @@ module pb_egress_xbar #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic [NUM_BANKS-1:0]          bank_reset_n,
+  input  logic                          check_enable,
   input  logic                          scan_en,
 
   input  logic [1:0]                    issue_valid,
@@ -42,23 +44,6 @@ module pb_egress_xbar #(
     logic [551:0] data;
   } beat_t;
 
-  // Bank selects to cycle 5
-  logic [NUM_BANKS-1:0][1:0] select_stage3;
-  logic [NUM_BANKS-1:0][1:0] select_stage4;
-  logic [NUM_BANKS-1:0][1:0] select_stage5;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_stage3 <= '0;
-      select_stage4 <= '0;
-      select_stage5 <= '0;
-    end else begin
-      select_stage3 <= issue_select;
-      select_stage4 <= select_stage3;
-      select_stage5 <= select_stage4;
-    end
-  end
-
   // Bank beats with their flags
   beat_t [NUM_BANKS-1:0] bank_beat;
 
@@ -69,11 +54,39 @@ module pb_egress_xbar #(
   end
 
   // One read port per generate block
-  logic [1:0]        port_valid;
-  beat_t [1:0]       port_beat;
+  logic [1:0][NUM_BANKS-1:0] link_selected;
+  logic [1:0]                port_valid;
+  beat_t [1:0]               port_beat;
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     localparam int EAST_FIRST = (port == 0) ? RD0_SPLIT : RD1_SPLIT;
+
+    // Chains, the west one running east from bank 0 and the east one running
+    // west from the last bank, each toward the port
+    beat_t [NUM_BANKS-1:0] link_out;
+
+    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_link
+      beat_t link_in;
+
+      if (bank == 0 || bank == NUM_BANKS - 1) begin : g_chain_start
+        assign link_in = '0;
+      end else if (bank < EAST_FIRST) begin : g_west
+        assign link_in = link_out[bank - 1];
+      end else begin : g_east
+        assign link_in = link_out[bank + 1];
+      end
+
+      pb_xbar_link u_link (
+        .clk          (clk),
+        .rst_n        (bank_reset_n[bank]),
+        .check_enable (check_enable),
+        .request      (issue_select[bank][port]),
+        .bank_beat    (bank_beat[bank]),
+        .chain_in     (link_in),
+        .chain_out    (link_out[bank]),
+        .selected     (link_selected[port][bank])
+      );
+    end
 
     // Valid and half of each read to cycle 6
     logic [3:0] valid_stage;
@@ -89,21 +102,6 @@ module pb_egress_xbar #(
 
     always_ff @(posedge clk) begin
       east_stage <= {east_stage[1:0], int'(issue_bank[port]) >= EAST_FIRST};
-    end
-
-    // AND-OR chains, each running toward the port
-    beat_t west_chain;
-    beat_t east_chain;
-
-    always_comb begin
-      west_chain = '0;
-      for (int bank = 0; bank < EAST_FIRST; bank++) begin
-        west_chain = west_chain | (select_stage5[bank][port] ? bank_beat[bank] : '0);
-      end
-      east_chain = '0;
-      for (int bank = NUM_BANKS - 1; bank >= EAST_FIRST; bank--) begin
-        east_chain = east_chain | (select_stage5[bank][port] ? bank_beat[bank] : '0);
-      end
     end
 
     // Crossbar registers
@@ -122,9 +120,15 @@ module pb_egress_xbar #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         west_flush <= 1'b1;
-        east_flush <= 1'b1;
       end else begin
         west_flush <= west_load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        east_flush <= 1'b1;
+      end else begin
         east_flush <= east_load;
       end
     end
@@ -144,11 +148,11 @@ module pb_egress_xbar #(
     );
 
     always_ff @(posedge west_clk) begin
-      west_beat <= west_chain;
+      west_beat <= link_out[EAST_FIRST - 1];
     end
 
     always_ff @(posedge east_clk) begin
-      east_beat <= east_chain;
+      east_beat <= link_out[EAST_FIRST];
     end
 
     // Read port register
@@ -180,32 +184,30 @@ module pb_egress_xbar #(
 
     assign port_valid[port] = out_valid;
     assign port_beat[port]  = out_beat;
+
+    // At most one beat on each chain
+    a_west_one_beat: assert property (@(posedge clk) disable iff (!check_enable)
+      $onehot0(link_selected[port][EAST_FIRST-1:0]));
+
+    a_east_one_beat: assert property (@(posedge clk) disable iff (!check_enable)
+      $onehot0(link_selected[port][NUM_BANKS-1:EAST_FIRST]));
   end
 
-  assign rd0_valid            = port_valid[0];
-  assign rd0_data             = port_beat[0].data;
-  assign rd1_valid            = port_valid[1];
-  assign rd1_data             = port_beat[1].data;
+  assign rd0_valid = port_valid[0];
+  assign rd0_data  = port_beat[0].data;
+  assign rd1_valid = port_valid[1];
+  assign rd1_data  = port_beat[1].data;
+
   assign read_parity_error[0] = port_beat[0].parity_error;
   assign read_parity_error[1] = port_beat[1].parity_error;
   assign read_bad_handle[0]   = port_beat[0].bad_handle;
   assign read_bad_handle[1]   = port_beat[1].bad_handle;
 
   // Invariants
-  logic [NUM_BANKS-1:0] expected_beat;
-  logic [NUM_BANKS-1:0] both_ports;
+  a_beat_expected: assert property (@(posedge clk) disable iff (!check_enable)
+    bd_valid == (link_selected[0] | link_selected[1]));
 
-  always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      expected_beat[bank] = |select_stage5[bank];
-      both_ports[bank]    = &select_stage5[bank];
-    end
-  end
-
-  a_beat_expected: assert property (@(posedge clk) disable iff (!rst_n)
-    bd_valid == expected_beat);
-
-  a_beat_one_port: assert property (@(posedge clk) disable iff (!rst_n)
-    both_ports == '0);
+  a_beat_one_port: assert property (@(posedge clk) disable iff (!check_enable)
+    (link_selected[0] & link_selected[1]) == '0);
 
 endmodule

@@ -197,6 +197,8 @@ module pb_top #(
   ) u_egress_xbar (
     .clk               (clk),
     .rst_n             (rst_n),
+    .bank_reset_n      ({NUM_BANKS{rst_n}}),
+    .check_enable      (rst_n),
     .scan_en           (scan_en),
     .issue_valid       (issue_valid),
     .issue_bank        (issue_bank),
