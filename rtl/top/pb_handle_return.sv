@@ -1,10 +1,10 @@
 // Handle build and the two handle queues.
-// The bank choice of each write travels with it to cycle 4, where it picks
-// that bank's write result. The handle is pushed at the end of cycle 4 into
-// the write port's queue, which is an output register (the head) and fifteen
-// entries behind it, so the handle port is driven straight from a register.
-// A push into an empty queue goes straight to the head and is offered in
-// cycle 5.
+// The bank choice of each write is registered here from the steer and travels
+// with it to cycle 4, where it picks that bank's write result. The handle is
+// pushed at the end of cycle 4 into the write port's queue, which is an output
+// register (the head) and fifteen entries behind it, so the handle port is
+// driven straight from a register. A push into an empty queue goes straight
+// to the head and is offered in cycle 5.
 //
 // The queue must never overflow, so a port may only take a write while the
 // handles it already owes still fit. We count, per port, the writes taken up
@@ -18,7 +18,7 @@ module pb_handle_return #(
   input  logic                          clk,
   input  logic                          rst_n,
 
-  input  logic [1:0][NUM_BANKS-1:0]     write_select,
+  input  logic [1:0][NUM_BANKS-1:0]     write_choice,
   input  logic [1:0][1:0]               beat_len,
   input  logic [1:0]                    write_taken,
   input  logic [1:0]                    write_ready,
@@ -46,6 +46,7 @@ module pb_handle_return #(
   } handle_t;
 
   // Bank choice and length to cycle 4
+  logic [1:0][NUM_BANKS-1:0] select_stage2;
   logic [1:0][NUM_BANKS-1:0] select_stage3;
   logic [1:0][NUM_BANKS-1:0] select_stage4;
   logic [1:0][1:0]           len_stage3;
@@ -53,10 +54,12 @@ module pb_handle_return #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select_stage2 <= '0;
       select_stage3 <= '0;
       select_stage4 <= '0;
     end else begin
-      select_stage3 <= write_select;
+      select_stage2 <= write_choice;
+      select_stage3 <= select_stage2;
       select_stage4 <= select_stage3;
     end
   end

@@ -3,7 +3,9 @@
 // readies are computed from that snapshot, and the same snapshot travels along
 // with the beats it let in, so that in cycle 1 the steer chooses from exactly
 // the banks the readies counted. The choice takes two different eligible banks
-// that no read of cycle 1 uses, preferring the banks with more free rows.
+// that no read of cycle 1 uses, preferring the banks with more free rows. It
+// leaves unregistered, to the select register of each bank's write tap and to
+// the handle return.
 //
 // The free-row ranking is a pairwise comparison matrix built from registered
 // free-row counts and registered again, so in cycle 1 the steer only masks the
@@ -22,7 +24,7 @@ module pb_steer #(
   input  logic [NUM_BANKS-1:0]          read_banks,
 
   output logic [1:0]                    write_ready,
-  output logic [1:0][NUM_BANKS-1:0]     write_select,
+  output logic [1:0][NUM_BANKS-1:0]     write_choice,
   output logic [NUM_BANKS-1:0]          eligible,
   output logic [NUM_BANKS-1:0][8:0]     free_rows
 );
@@ -91,7 +93,6 @@ module pb_steer #(
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0] rivals;
   logic [NUM_BANKS-1:0]                first_choice;
   logic [NUM_BANKS-1:0]                second_choice;
-  logic [1:0][NUM_BANKS-1:0]           select;
 
   function automatic logic exactly_one(input logic [NUM_BANKS-1:0] bits);
     logic seen;
@@ -123,28 +124,20 @@ module pb_steer #(
     end
   end
 
-  assign select[0] = write_taken[0] ? first_choice : '0;
-  assign select[1] = write_taken[1] ? (write_taken[0] ? second_choice : first_choice) : '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_select <= '0;
-    end else begin
-      write_select <= select;
-    end
-  end
+  assign write_choice[0] = write_taken[0] ? first_choice : '0;
+  assign write_choice[1] = write_taken[1] ? (write_taken[0] ? second_choice : first_choice) : '0;
 
   // Invariants
   a_write_eligible: assert property (@(posedge clk) disable iff (!rst_n)
-    ((select[0] | select[1]) & ~snapshot_steer) == '0);
+    ((write_choice[0] | write_choice[1]) & ~snapshot_steer) == '0);
 
   a_write_not_read: assert property (@(posedge clk) disable iff (!rst_n)
-    ((select[0] | select[1]) & read_banks) == '0);
+    ((write_choice[0] | write_choice[1]) & read_banks) == '0);
 
   a_write_banks_differ: assert property (@(posedge clk) disable iff (!rst_n)
-    (select[0] & select[1]) == '0);
+    (write_choice[0] & write_choice[1]) == '0);
 
   a_write_has_bank: assert property (@(posedge clk) disable iff (!rst_n)
-    (write_taken[0] -> select[0] != '0) && (write_taken[1] -> select[1] != '0));
+    (write_taken[0] -> write_choice[0] != '0) && (write_taken[1] -> write_choice[1] != '0));
 
 endmodule

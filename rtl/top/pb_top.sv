@@ -112,7 +112,7 @@ module pb_top #(
   // Steering
   logic [1:0]                      handle_room;
   logic [NUM_BANKS-1:0]            read_banks;
-  logic [1:0][NUM_BANKS-1:0]       write_select;
+  logic [1:0][NUM_BANKS-1:0]       write_choice;
   logic [NUM_BANKS-1:0]            eligible;
   logic [NUM_BANKS-1:0][8:0]       free_rows;
 
@@ -125,13 +125,16 @@ module pb_top #(
     .write_taken    (write_taken),
     .read_banks     (read_banks),
     .write_ready    (write_ready),
-    .write_select   (write_select),
+    .write_choice   (write_choice),
     .eligible       (eligible),
     .free_rows      (free_rows)
   );
 
   pb_write_bus #(.NUM_BANKS(NUM_BANKS)) u_write_bus (
-    .write_select (write_select),
+    .clk          (clk),
+    .bank_reset_n ({NUM_BANKS{rst_n}}),
+    .check_enable (rst_n),
+    .write_choice (write_choice),
     .beat_data    (beat_data),
     .beat_meta    (beat_meta),
     .beat_len     (beat_len),
@@ -144,7 +147,7 @@ module pb_top #(
   pb_handle_return #(.NUM_BANKS(NUM_BANKS)) u_handle_return (
     .clk          (clk),
     .rst_n        (rst_n),
-    .write_select (write_select),
+    .write_choice (write_choice),
     .beat_len     (beat_len),
     .write_taken  (write_taken),
     .write_ready  (write_ready),
