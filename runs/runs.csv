@@ -3,7 +3,8 @@ r01,pb_bank,grt,flow constraints (ports 70%),-0.041,-0.091,,2366,,,,r01_first_la
 r02,pb_bank,grt failed,flow constraints (ports 70%),-0.032,,,congestion stop,,,,r02_port_register_fence.rst
 r03,pb_bank,grt failed,flow constraints (ports 70%),0.004,0.000,0.016,congestion stop,,,,r02_port_register_fence.rst
 r04,pb_bank,grt failed,flow constraints (ports 70%),-0.007,-0.007,0.016,congestion stop,,,,r02_port_register_fence.rst
-r05,pb_bank,route,flow constraints (ports 80%),-0.117,-3.485,0.001,3868,34,,,r03_port_margin.rst
-r06,pb_bank,route,flow constraints (ports 80%),-0.107,-2.620,0.001,,1244,,,r04_sram_edges.rst
-r07,pb_bank,route,functional mode,-0.003,-0.003,-0.003,,0,,,r04_sram_edges.rst
-r08,pb_bank,abstract,functional and shift modes,-0.004,-0.004,0.001,1885,0,3326,22645,r05_first_full_run.rst
+r05,pb_bank,route,flow constraints (ports 80%),-0.117,-3.485,0.001,3868,34,,,r05_port_margin.rst
+r06,pb_bank,route,flow constraints (ports 80%),-0.107,-2.620,0.001,,1244,,,r06_sram_edges.rst
+r07,pb_bank,route,functional mode,-0.003,-0.003,-0.003,,0,,,r06_sram_edges.rst
+r08,pb_bank,abstract,functional and shift modes,-0.004,-0.004,0.001,1885,0,3326,22645,r08_full_run.rst
+r09,pb_bank,checks,broken inputs,,,,,,,,r09_checks_on_broken_inputs.rst
