@@ -107,9 +107,24 @@ check-constraints: gplace
 	  grep '^check_constraints' $$log; \
 	done
 
-# CI: the bank through global placement and its checks, then equivalence
-# of the netlist placed there with the RTL.
-.PHONY: ci-flow ci-eqcheck
+# CI: sign-off's own checks of both levels and their early checks (the
+# bank on its placed DEF, the top on its synthesized netlist), the bank
+# through global placement with its floorplan and constraint checks, and
+# equivalence of the netlist placed there with the RTL.
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff ci-early ci-flow ci-eqcheck
+ci: ci-signoff ci-early ci-flow ci-eqcheck
+
+ci-signoff:
+	signoff run signoff/pb_bank.toml --only $(CI_SIGNOFF_CHECKS)
+	signoff run signoff/pb_top.toml --only $(CI_SIGNOFF_CHECKS)
+
+ci-early:
+	$(MAKE) LEVEL=pb_bank early
+	$(MAKE) LEVEL=pb_top synth
+	signoff run signoff/pb_top.toml --early build/pb_top/synth/pb_top.v
+
 ci-flow:
 	$(MAKE) LEVEL=pb_bank check-constraints check-floorplan
 
