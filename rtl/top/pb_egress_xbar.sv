@@ -34,8 +34,9 @@ module pb_egress_xbar #(
   output logic [551:0]                  rd0_data,
   output logic                          rd1_valid,
   output logic [551:0]                  rd1_data,
-  output logic [1:0]                    read_parity_error,
-  output logic [1:0]                    read_bad_handle
+  output logic [1:0]                    read_beat_event,
+  output logic [1:0]                    read_parity_event,
+  output logic [1:0]                    read_bad_handle_event
 );
 
   typedef struct packed {
@@ -60,6 +61,17 @@ module pb_egress_xbar #(
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     localparam int EAST_FIRST = (port == 0) ? RD0_SPLIT : RD1_SPLIT;
+
+    // Reset registers of the two halves and the read port
+    logic west_reset_n;
+    logic east_reset_n;
+    logic out_reset_n;
+
+    always_ff @(posedge clk) begin
+      west_reset_n <= rst_n;
+      east_reset_n <= rst_n;
+      out_reset_n  <= rst_n;
+    end
 
     // Chains, the west one running east from bank 0 and the east one running
     // west from the last bank, each toward the port
@@ -93,7 +105,7 @@ module pb_egress_xbar #(
     logic [2:0] east_stage;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!out_reset_n) begin
         valid_stage <= 4'd0;
       end else begin
         valid_stage <= {valid_stage[2:0], issue_valid[port]};
@@ -118,7 +130,7 @@ module pb_egress_xbar #(
     assign east_load = valid_stage[2] & east_stage[2];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!west_reset_n) begin
         west_flush <= 1'b1;
       end else begin
         west_flush <= west_load;
@@ -126,7 +138,7 @@ module pb_egress_xbar #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!east_reset_n) begin
         east_flush <= 1'b1;
       end else begin
         east_flush <= east_load;
@@ -162,7 +174,7 @@ module pb_egress_xbar #(
     beat_t out_beat;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!out_reset_n) begin
         out_flush <= 1'b1;
         out_valid <= 1'b0;
       end else begin
@@ -182,6 +194,20 @@ module pb_egress_xbar #(
       out_beat <= west_beat | east_beat;
     end
 
+    // Counter events, registered beside the port and counted a cycle after
+    // the beat is on it
+    always_ff @(posedge clk) begin
+      if (!out_reset_n) begin
+        read_beat_event[port]       <= 1'b0;
+        read_parity_event[port]     <= 1'b0;
+        read_bad_handle_event[port] <= 1'b0;
+      end else begin
+        read_beat_event[port]       <= out_valid;
+        read_parity_event[port]     <= out_beat.parity_error;
+        read_bad_handle_event[port] <= out_beat.bad_handle;
+      end
+    end
+
     assign port_valid[port] = out_valid;
     assign port_beat[port]  = out_beat;
 
@@ -197,11 +223,6 @@ module pb_egress_xbar #(
   assign rd0_data  = port_beat[0].data;
   assign rd1_valid = port_valid[1];
   assign rd1_data  = port_beat[1].data;
-
-  assign read_parity_error[0] = port_beat[0].parity_error;
-  assign read_parity_error[1] = port_beat[1].parity_error;
-  assign read_bad_handle[0]   = port_beat[0].bad_handle;
-  assign read_bad_handle[1]   = port_beat[1].bad_handle;
 
   // Invariants
   a_beat_expected: assert property (@(posedge clk) disable iff (!check_enable)

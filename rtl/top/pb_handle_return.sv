@@ -6,23 +6,20 @@
 // driven straight from a register. A push into an empty queue goes straight
 // to the head and is offered in cycle 5.
 //
-// The queue must never overflow, so a port may only take a write while the
-// handles it already owes still fit. We count, per port, the writes taken up
-// to two cycles ago less the handles taken up to two cycles ago, and add the
-// write of last cycle and a possible write in this cycle. Using only
-// registered terms keeps the pins out of this count, at the cost of one
-// cycle of pessimism on pops.
+// The queue never overflows because each write port counts the handles it
+// owes and drops its ready in time. The pops for that count are registered
+// here beside the handle ports.
 module pb_handle_return #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS   = 8,
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_enable,
 
   input  logic [1:0][NUM_BANKS-1:0]     write_choice,
   input  logic [1:0][1:0]               beat_len,
-  input  logic [1:0]                    write_taken,
-  input  logic [1:0]                    write_ready,
-  output logic [1:0]                    handle_room,
+  output logic [1:0]                    handle_popped,
 
   input  logic [NUM_BANKS-1:0]          ba_valid,
   input  logic [NUM_BANKS-1:0][7:0]     ba_row,
@@ -36,14 +33,19 @@ module pb_handle_return #(
   input  logic                          hd1_ready
 );
 
-  localparam int QUEUE_DEPTH = 16;
-
   typedef struct packed {
     logic [1:0] count;
     logic [2:0] slot;
     logic [7:0] row;
     logic [2:0] bank;
   } handle_t;
+
+  // Reset register
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Bank choice and length to cycle 4
   logic [1:0][NUM_BANKS-1:0] select_stage2;
@@ -53,7 +55,7 @@ module pb_handle_return #(
   logic [1:0][1:0]           len_stage4;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       select_stage2 <= '0;
       select_stage3 <= '0;
       select_stage4 <= '0;
@@ -120,7 +122,7 @@ module pb_handle_return #(
     assign store     = push[port] & ~bypass;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         head_entry_valid <= 1'b0;
         head_entry       <= '0;
         write_pointer    <= 4'd0;
@@ -168,31 +170,21 @@ module pb_handle_return #(
     assign head_valid[port] = head_entry_valid;
     assign head[port]       = head_entry;
 
-    // Room for one more write, counted from registers only
-    logic [4:0] owed;
-    logic [4:0] owed_next;
-    logic       popped;
-
-    assign owed_next = owed + {4'd0, write_taken[port]} - {4'd0, popped};
-
+    // Pops for the write port's count of handles owed
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        owed   <= 5'd0;
-        popped <= 1'b0;
+      if (!reset_n) begin
+        handle_popped[port] <= 1'b0;
       end else begin
-        owed   <= owed_next;
-        popped <= pop;
+        handle_popped[port] <= pop;
       end
     end
 
-    assign handle_room[port] = owed_next + {4'd0, write_ready[port]} < 5'(QUEUE_DEPTH);
-
-    a_queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue_no_overflow: assert property (@(posedge clk) disable iff (!check_enable)
       !(store && stored == 4'(QUEUE_DEPTH - 1) && !refill));
   end
 
   // Every write result belongs to a write the steer sent
-  a_write_result_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_result_expected: assert property (@(posedge clk) disable iff (!check_enable)
     ba_valid == (select_stage4[0] | select_stage4[1]));
 
 endmodule

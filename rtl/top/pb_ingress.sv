@@ -1,23 +1,87 @@
-// Write port: port register, then parity check, slot count and lane meta bytes.
+// Write port: ready, port register, then parity check, slot count and lane meta.
+// The ready register sits at the pin and is computed from this port's own
+// copies of the eligible snapshot, the turn bit and the count of handles owed.
 // A beat taken in cycle 0 sits in the port register in cycle 1, where we check
-// the parity of the stored words, work out the slot count from eop and mty and
-// build the four lane meta bytes. The result is registered at the end of
-// cycle 1 and drives the write bus in cycle 2.
-module pb_ingress (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+// the parity of the stored words, work out the slot count and build the four
+// lane meta bytes, which are registered at the end of cycle 1 for the write bus.
+module pb_ingress #(
+  parameter int NUM_BANKS   = 8,
+  parameter int PORT        = 0,
+  parameter int QUEUE_DEPTH = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 check_enable,
+  input  logic                 scan_en,
 
-  input  logic         wr_valid,
-  input  logic         wr_ready,
-  input  logic [551:0] wr_data,
+  input  logic                 wr_valid,
+  output logic                 wr_ready,
+  input  logic [551:0]         wr_data,
 
-  output logic         taken,
-  output logic [511:0] beat_data,
-  output logic [31:0]  beat_meta,
-  output logic [1:0]   beat_len,
-  output logic         parity_error
+  input  logic [NUM_BANKS-1:0] bank_eligible,
+  input  logic                 handle_popped,
+
+  output logic                 taken,
+  output logic [511:0]         beat_data,
+  output logic [31:0]          beat_meta,
+  output logic [1:0]           beat_len,
+  output logic                 write_event,
+  output logic                 parity_event
 );
+
+  // Reset register
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // Eligible snapshot, the same flags that the steer registers
+  logic [NUM_BANKS-1:0] eligible;
+  logic [3:0]           eligible_count;
+  logic                 four_eligible;
+  logic                 three_eligible;
+
+  always_ff @(posedge clk) begin
+    eligible <= bank_eligible;
+  end
+
+  always_comb begin
+    eligible_count = 4'd0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      eligible_count = eligible_count + {3'd0, eligible[bank]};
+    end
+  end
+
+  assign four_eligible  = eligible_count >= 4'd4;
+  assign three_eligible = eligible_count == 4'd3;
+
+  // Handles owed to this port: the writes taken up to last cycle less the
+  // handles taken up to last cycle, plus a write in this cycle if the port is
+  // ready. The pops come registered from the handle ports at the far end of
+  // the strip, so a pop in this cycle is not yet counted.
+  logic [4:0] owed;
+  logic [4:0] owed_next;
+  logic       room;
+
+  assign owed_next = owed + {4'd0, taken} - {4'd0, handle_popped};
+  assign room      = owed_next + {4'd0, wr_ready} < 5'(QUEUE_DEPTH);
+
+  // Ready register. With three eligible banks the ports take turns, port 0
+  // while turn is clear.
+  logic turn;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      owed     <= 5'd0;
+      turn     <= 1'b0;
+      wr_ready <= 1'b0;
+    end else begin
+      owed     <= owed_next;
+      turn     <= turn ^ three_eligible;
+      wr_ready <= room & (four_eligible | (three_eligible & (turn == 1'(PORT))));
+    end
+  end
 
   // Port register
   logic         port_load;
@@ -38,7 +102,7 @@ module pb_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       taken <= 1'b0;
     end else begin
       taken <= port_load;
@@ -77,12 +141,9 @@ module pb_ingress (
 
   assign error = |(word_error & word_stored);
 
-  // Counted in cycle 1 with the beat, so this flag leaves unregistered
-  assign parity_error = taken & error;
-
   // Lane meta bytes: occupied, first, last, bytes minus one, parity
   logic [3:0][3:0] lane_bytes;
-  logic [31:0]      meta;
+  logic [31:0]     meta;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -110,5 +171,23 @@ module pb_ingress (
     beat_meta <= meta;
     beat_len  <= len;
   end
+
+  // Counter events: a write beat in cycle 2, its parity error in cycle 3
+  logic beat_error;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_error   <= 1'b0;
+      write_event  <= 1'b0;
+      parity_event <= 1'b0;
+    end else begin
+      beat_error   <= taken & error;
+      write_event  <= taken;
+      parity_event <= beat_error;
+    end
+  end
+
+  a_owed_in_range: assert property (@(posedge clk) disable iff (!check_enable)
+    owed <= 5'(QUEUE_DEPTH));
 
 endmodule

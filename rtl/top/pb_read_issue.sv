@@ -10,6 +10,7 @@ module pb_read_issue #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_enable,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                          rq0_valid,
@@ -21,7 +22,7 @@ module pb_read_issue #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [NUM_BANKS-1:0]          read_banks,
-  output logic                          held,
+  output logic                          held_event,
 
   output logic [1:0]                    issue_valid,
   output logic [1:0][2:0]               issue_bank,
@@ -41,31 +42,42 @@ module pb_read_issue #(
     logic [2:0] bank;
   } request_t;
 
-  // Port registers and readies
-  logic     take0;
-  logic     take1;
-  logic     same_bank_pair;
-  logic     ready;
-  logic     pair;
-  logic     port0_valid;
-  logic     port1_valid;
-  request_t port0;
-  request_t port1;
-
-  assign take0          = rq0_valid & ready;
-  assign take1          = rq1_valid & ready;
-  assign same_bank_pair = take0 & take1 & (rq0_handle[2:0] == rq1_handle[2:0]);
-  assign rq0_ready      = ready;
-  assign rq1_ready      = ready;
+  // Reset register
+  logic reset_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready       <= 1'b0;
+    reset_n <= rst_n;
+  end
+
+  // Port registers and readies. Each ready pin has its own register, and the
+  // pair flag a third copy for the issue, so that the compare of the bank
+  // fields at the pins only drives registers beside them.
+  logic       take0;
+  logic       take1;
+  logic       same_bank;
+  logic       same_bank_pair;
+  logic [1:0] port_ready;
+  logic       pair;
+  logic       port0_valid;
+  logic       port1_valid;
+  request_t   port0;
+  request_t   port1;
+
+  assign take0          = rq0_valid & port_ready[0];
+  assign take1          = rq1_valid & port_ready[1];
+  assign same_bank      = rq0_handle[2:0] == rq1_handle[2:0];
+  assign same_bank_pair = take0 & take1 & same_bank;
+  assign rq0_ready      = port_ready[0];
+  assign rq1_ready      = port_ready[1];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_ready  <= 2'b00;
       pair        <= 1'b0;
       port0_valid <= 1'b0;
       port1_valid <= 1'b0;
     end else begin
-      ready       <= ~same_bank_pair;
+      port_ready  <= {2{~same_bank_pair}};
       pair        <= same_bank_pair;
       port0_valid <= take0;
       if (!pair) begin
@@ -81,12 +93,20 @@ module pb_read_issue #(
     end
   end
 
+  // Held request event, counted in cycle 2
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_event <= 1'b0;
+    end else begin
+      held_event <= pair;
+    end
+  end
+
   // Issue in cycle 1, port 1 waits while it pairs with port 0
   logic [1:0] go;
 
   assign go[0] = port0_valid;
   assign go[1] = port1_valid & ~pair;
-  assign held  = pair;
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -98,7 +118,7 @@ module pb_read_issue #(
   request_t [1:0] issue;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       issue_valid  <= 2'b00;
       issue_select <= '0;
     end else begin
@@ -129,21 +149,11 @@ module pb_read_issue #(
   end
 
   // Invariants
-  logic held_last;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_last <= 1'b0;
-    end else begin
-      held_last <= pair;
-    end
-  end
-
-  a_pair_stops_requests: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pair_stops_requests: assert property (@(posedge clk) disable iff (!check_enable)
     pair -> !take0 && !take1);
 
-  a_held_alone: assert property (@(posedge clk) disable iff (!rst_n)
-    held_last -> port1_valid && !port0_valid && !pair);
+  a_held_alone: assert property (@(posedge clk) disable iff (!check_enable)
+    held_event -> port1_valid && !port0_valid && !pair);
 
   logic [NUM_BANKS-1:0] both_ports;
 
@@ -153,7 +163,10 @@ module pb_read_issue #(
     end
   end
 
-  a_one_port_per_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  a_readies_equal: assert property (@(posedge clk) disable iff (!check_enable)
+    port_ready[0] == port_ready[1]);
+
+  a_one_port_per_bank: assert property (@(posedge clk) disable iff (!check_enable)
     both_ports == '0);
 
 endmodule

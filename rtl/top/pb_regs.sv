@@ -2,7 +2,8 @@
 // An access is registered in the cycle of reg_req, decoded in the next cycle
 // and acknowledged from registers in the cycle after that. A counter read
 // returns the value at the end of the decode cycle, that is the count with
-// the events of that cycle added.
+// the events of that cycle added. Every event arrives here from a register
+// beside its source, one cycle after the event.
 module pb_regs #(
   parameter int NUM_BANKS = 8
 ) (
@@ -19,12 +20,12 @@ module pb_regs #(
   output logic                          reg_ack,
   output logic [31:0]                   reg_rdata,
 
-  input  logic [1:0]                    write_beat,
-  input  logic [1:0]                    ingress_parity_error,
-  input  logic [1:0]                    read_beat,
-  input  logic [1:0]                    read_parity_error,
-  input  logic [1:0]                    read_bad_handle,
-  input  logic                          held_request,
+  input  logic [1:0]                    write_event,
+  input  logic [1:0]                    ingress_parity_event,
+  input  logic [1:0]                    read_beat_event,
+  input  logic [1:0]                    read_parity_event,
+  input  logic [1:0]                    read_bad_handle_event,
+  input  logic                          held_event,
 
   input  logic [NUM_BANKS-1:0]          eligible,
   input  logic [NUM_BANKS-1:0][8:0]     free_rows,
@@ -37,16 +38,27 @@ module pb_regs #(
   localparam logic [7:0]  COUNTER_ADDR   = 8'h10;
   localparam int          COUNTERS       = 8;
 
-  // Access registers
+  // Reset register
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // Access registers. The port takes reg_req from the cycle after these
+  // registers leave reset, the cycle in which the readies rise.
+  logic       accepting;
   logic       access_valid;
   logic       access_write;
   logic [7:0] access_addr;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
+      accepting    <= 1'b0;
       access_valid <= 1'b0;
     end else begin
-      access_valid <= reg_req & ~access_valid & ~reg_ack;
+      accepting    <= 1'b1;
+      access_valid <= reg_req & accepting & ~access_valid & ~reg_ack;
     end
   end
 
@@ -55,32 +67,20 @@ module pb_regs #(
     access_addr  <= reg_addr;
   end
 
-  // The ingress check ends late in cycle 1 at the far write port, so its
-  // flags are registered once and counted in cycle 2.
-  logic [1:0] parity_error_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parity_error_seen <= 2'b00;
-    end else begin
-      parity_error_seen <= ingress_parity_error;
-    end
-  end
-
   // Counters, in address order from 0x10
   logic [COUNTERS-1:0][1:0]  increment;
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0][31:0] counter_next;
   logic [COUNTERS-1:0]       clear;
 
-  assign increment[0] = {1'b0, write_beat[0]};
-  assign increment[1] = {1'b0, write_beat[1]};
-  assign increment[2] = {1'b0, read_beat[0]};
-  assign increment[3] = {1'b0, read_beat[1]};
-  assign increment[4] = {1'b0, parity_error_seen[0]} + {1'b0, parity_error_seen[1]};
-  assign increment[5] = {1'b0, read_parity_error[0]} + {1'b0, read_parity_error[1]};
-  assign increment[6] = {1'b0, read_bad_handle[0]} + {1'b0, read_bad_handle[1]};
-  assign increment[7] = {1'b0, held_request};
+  assign increment[0] = {1'b0, write_event[0]};
+  assign increment[1] = {1'b0, write_event[1]};
+  assign increment[2] = {1'b0, read_beat_event[0]};
+  assign increment[3] = {1'b0, read_beat_event[1]};
+  assign increment[4] = {1'b0, ingress_parity_event[0]} + {1'b0, ingress_parity_event[1]};
+  assign increment[5] = {1'b0, read_parity_event[0]} + {1'b0, read_parity_event[1]};
+  assign increment[6] = {1'b0, read_bad_handle_event[0]} + {1'b0, read_bad_handle_event[1]};
+  assign increment[7] = {1'b0, held_event};
 
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
@@ -90,7 +90,7 @@ module pb_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       counter <= '0;
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
@@ -102,8 +102,8 @@ module pb_regs #(
   // Read data
   //
   // A counter is read as its register plus the events of the decode cycle.
-  // We select both first and add afterwards, so the late event flags only
-  // meet a short adder on the way to reg_rdata.
+  // We select both first and add afterwards, so the events from the far end
+  // of the strip only meet a short adder on the way to reg_rdata.
   logic [2:0]  word;
   logic [31:0] read_value;
   logic [31:0] counter_value;
@@ -131,7 +131,7 @@ module pb_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin

@@ -52,8 +52,8 @@ module pb_sensor_if (
     end
   end
 
-  // Synchronizers and the edge-detect register are left out of rst_n, so
-  // that they follow the flag through a clk reset and its release makes no
+  // Synchronizers and the edge-detect register are left out of the clk
+  // reset, so that they follow the flag through it and its release makes no
   // false edge.
   logic [1:0] synced;
   logic       synced_flag;
@@ -76,8 +76,14 @@ module pb_sensor_if (
   end
 
   // Copy in clk
+  logic reset_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       sensor_temp  <= 10'd0;
       sensor_volt  <= 10'd0;
       sensor_valid <= 1'b0;

@@ -1,11 +1,11 @@
-// Write readies and the bank choice for each write beat.
-// Every cycle we register the banks' eligible flags as a snapshot. The write
-// readies are computed from that snapshot, and the same snapshot travels along
-// with the beats it let in, so that in cycle 1 the steer chooses from exactly
-// the banks the readies counted. The choice takes two different eligible banks
-// that no read of cycle 1 uses, preferring the banks with more free rows. It
-// leaves unregistered, to the select register of each bank's write tap and to
-// the handle return.
+// Bank choice for each write beat.
+// Every cycle we register the banks' eligible flags as a snapshot. Each write
+// port computes its ready from its own copy of the same snapshot, and this
+// copy travels along with the beats it let in, so that in cycle 1 the steer
+// chooses from exactly the banks the readies counted. The choice takes two
+// different eligible banks that no read of cycle 1 uses, preferring the banks
+// with more free rows. It leaves unregistered, to the select register of each
+// bank's write tap and to the handle return.
 //
 // The free-row ranking is a pairwise comparison matrix built from registered
 // free-row counts and registered again, so in cycle 1 the steer only masks the
@@ -15,15 +15,13 @@ module pb_steer #(
   parameter int NUM_BANKS = 8
 ) (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          check_enable,
 
   input  logic [NUM_BANKS-1:0]          bank_eligible,
   input  logic [NUM_BANKS-1:0][8:0]     bank_free_rows,
-  input  logic [1:0]                    handle_room,
   input  logic [1:0]                    write_taken,
   input  logic [NUM_BANKS-1:0]          read_banks,
 
-  output logic [1:0]                    write_ready,
   output logic [1:0][NUM_BANKS-1:0]     write_choice,
   output logic [NUM_BANKS-1:0]          eligible,
   output logic [NUM_BANKS-1:0][8:0]     free_rows
@@ -37,33 +35,6 @@ module pb_steer #(
     eligible       <= bank_eligible;
     snapshot_take  <= eligible;
     snapshot_steer <= snapshot_take;
-  end
-
-  // Write readies
-  logic [3:0] eligible_count;
-  logic       four_eligible;
-  logic       three_eligible;
-  logic       turn;
-
-  always_comb begin
-    eligible_count = 4'd0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      eligible_count = eligible_count + {3'd0, eligible[bank]};
-    end
-  end
-
-  assign four_eligible  = eligible_count >= 4'd4;
-  assign three_eligible = eligible_count == 4'd3;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      turn        <= 1'b0;
-      write_ready <= 2'b00;
-    end else begin
-      turn           <= turn ^ three_eligible;
-      write_ready[0] <= handle_room[0] & (four_eligible | (three_eligible & ~turn));
-      write_ready[1] <= handle_room[1] & (four_eligible | (three_eligible & turn));
-    end
   end
 
   // Free-row ranking, one bit per pair of banks, set when the lower-numbered
@@ -128,16 +99,16 @@ module pb_steer #(
   assign write_choice[1] = write_taken[1] ? (write_taken[0] ? second_choice : first_choice) : '0;
 
   // Invariants
-  a_write_eligible: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_eligible: assert property (@(posedge clk) disable iff (!check_enable)
     ((write_choice[0] | write_choice[1]) & ~snapshot_steer) == '0);
 
-  a_write_not_read: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_not_read: assert property (@(posedge clk) disable iff (!check_enable)
     ((write_choice[0] | write_choice[1]) & read_banks) == '0);
 
-  a_write_banks_differ: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_banks_differ: assert property (@(posedge clk) disable iff (!check_enable)
     (write_choice[0] & write_choice[1]) == '0);
 
-  a_write_has_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_has_bank: assert property (@(posedge clk) disable iff (!check_enable)
     (write_taken[0] -> write_choice[0] != '0) && (write_taken[1] -> write_choice[1] != '0));
 
 endmodule

@@ -4,7 +4,7 @@ module pb_top #(
   // First bank east of each read port's pins. The south-edge pins are spread
   // evenly in the neighbour's order, which puts rd0 over banks 2 and 3 and rd1
   // over banks 5 and 6, so each chain takes the banks on its side of the
-  // middle of the port.
+  // middle of the port. Each half needs at least one bank.
   parameter int RD0_SPLIT = 3,
   parameter int RD1_SPLIT = 6
 ) (
@@ -51,44 +51,18 @@ module pb_top #(
   output logic [4*NUM_BANKS+8:0]     scan_out
 );
 
-  // Write ports
-  logic [1:0]            write_ready;
-  logic [1:0]            write_taken;
-  logic [1:0][511:0]     beat_data;
-  logic [1:0][31:0]      beat_meta;
-  logic [1:0][1:0]       beat_len;
-  logic [1:0]            ingress_parity_error;
+  localparam int QUEUE_DEPTH = 16;
 
-  assign wr0_ready = write_ready[0];
-  assign wr1_ready = write_ready[1];
+  // Reset pipeline. rst_n is registered beside its pin and again beside each
+  // group of loads, because no single cycle can carry it across the die. The
+  // registered resets are unknown for the first edges after power-up, so the
+  // checks of each unit wait for the pin itself, which is low from power-up.
+  logic                 reset_pin_n;
+  logic [NUM_BANKS-1:0] bank_reset_n;
 
-  pb_ingress u_ingress0 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .wr_valid     (wr0_valid),
-    .wr_ready     (write_ready[0]),
-    .wr_data      (wr0_data),
-    .taken        (write_taken[0]),
-    .beat_data    (beat_data[0]),
-    .beat_meta    (beat_meta[0]),
-    .beat_len     (beat_len[0]),
-    .parity_error (ingress_parity_error[0])
-  );
-
-  pb_ingress u_ingress1 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .wr_valid     (wr1_valid),
-    .wr_ready     (write_ready[1]),
-    .wr_data      (wr1_data),
-    .taken        (write_taken[1]),
-    .beat_data    (beat_data[1]),
-    .beat_meta    (beat_meta[1]),
-    .beat_len     (beat_len[1]),
-    .parity_error (ingress_parity_error[1])
-  );
+  always_ff @(posedge clk) begin
+    reset_pin_n <= rst_n;
+  end
 
   // Bank ports
   logic [NUM_BANKS-1:0]            bw_valid;
@@ -109,8 +83,60 @@ module pb_top #(
   logic [NUM_BANKS-1:0][8:0]       bs_free_rows;
   logic [NUM_BANKS-1:0]            bs_eligible;
 
+  // Write ports
+  logic [1:0]            write_taken;
+  logic [1:0][511:0]     beat_data;
+  logic [1:0][31:0]      beat_meta;
+  logic [1:0][1:0]       beat_len;
+  logic [1:0]            write_event;
+  logic [1:0]            ingress_parity_event;
+  logic [1:0]            handle_popped;
+
+  pb_ingress #(
+    .NUM_BANKS   (NUM_BANKS),
+    .PORT        (0),
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_ingress0 (
+    .clk           (clk),
+    .rst_n         (reset_pin_n),
+    .check_enable  (rst_n),
+    .scan_en       (scan_en),
+    .wr_valid      (wr0_valid),
+    .wr_ready      (wr0_ready),
+    .wr_data       (wr0_data),
+    .bank_eligible (bs_eligible),
+    .handle_popped (handle_popped[0]),
+    .taken         (write_taken[0]),
+    .beat_data     (beat_data[0]),
+    .beat_meta     (beat_meta[0]),
+    .beat_len      (beat_len[0]),
+    .write_event   (write_event[0]),
+    .parity_event  (ingress_parity_event[0])
+  );
+
+  pb_ingress #(
+    .NUM_BANKS   (NUM_BANKS),
+    .PORT        (1),
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_ingress1 (
+    .clk           (clk),
+    .rst_n         (reset_pin_n),
+    .check_enable  (rst_n),
+    .scan_en       (scan_en),
+    .wr_valid      (wr1_valid),
+    .wr_ready      (wr1_ready),
+    .wr_data       (wr1_data),
+    .bank_eligible (bs_eligible),
+    .handle_popped (handle_popped[1]),
+    .taken         (write_taken[1]),
+    .beat_data     (beat_data[1]),
+    .beat_meta     (beat_meta[1]),
+    .beat_len      (beat_len[1]),
+    .write_event   (write_event[1]),
+    .parity_event  (ingress_parity_event[1])
+  );
+
   // Steering
-  logic [1:0]                      handle_room;
   logic [NUM_BANKS-1:0]            read_banks;
   logic [1:0][NUM_BANKS-1:0]       write_choice;
   logic [NUM_BANKS-1:0]            eligible;
@@ -118,13 +144,11 @@ module pb_top #(
 
   pb_steer #(.NUM_BANKS(NUM_BANKS)) u_steer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .check_enable   (rst_n),
     .bank_eligible  (bs_eligible),
     .bank_free_rows (bs_free_rows),
-    .handle_room    (handle_room),
     .write_taken    (write_taken),
     .read_banks     (read_banks),
-    .write_ready    (write_ready),
     .write_choice   (write_choice),
     .eligible       (eligible),
     .free_rows      (free_rows)
@@ -132,7 +156,7 @@ module pb_top #(
 
   pb_write_bus #(.NUM_BANKS(NUM_BANKS)) u_write_bus (
     .clk          (clk),
-    .bank_reset_n ({NUM_BANKS{rst_n}}),
+    .bank_reset_n (bank_reset_n),
     .check_enable (rst_n),
     .write_choice (write_choice),
     .beat_data    (beat_data),
@@ -144,34 +168,37 @@ module pb_top #(
     .bw_len       (bw_len)
   );
 
-  pb_handle_return #(.NUM_BANKS(NUM_BANKS)) u_handle_return (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .write_choice (write_choice),
-    .beat_len     (beat_len),
-    .write_taken  (write_taken),
-    .write_ready  (write_ready),
-    .handle_room  (handle_room),
-    .ba_valid     (ba_valid),
-    .ba_row       (ba_row),
-    .ba_slot      (ba_slot),
-    .hd0_valid    (hd0_valid),
-    .hd0_handle   (hd0_handle),
-    .hd0_ready    (hd0_ready),
-    .hd1_valid    (hd1_valid),
-    .hd1_handle   (hd1_handle),
-    .hd1_ready    (hd1_ready)
+  pb_handle_return #(
+    .NUM_BANKS   (NUM_BANKS),
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_handle_return (
+    .clk           (clk),
+    .rst_n         (reset_pin_n),
+    .check_enable  (rst_n),
+    .write_choice  (write_choice),
+    .beat_len      (beat_len),
+    .handle_popped (handle_popped),
+    .ba_valid      (ba_valid),
+    .ba_row        (ba_row),
+    .ba_slot       (ba_slot),
+    .hd0_valid     (hd0_valid),
+    .hd0_handle    (hd0_handle),
+    .hd0_ready     (hd0_ready),
+    .hd1_valid     (hd1_valid),
+    .hd1_handle    (hd1_handle),
+    .hd1_ready     (hd1_ready)
   );
 
   // Read requests
-  logic                            held_request;
+  logic                            held_event;
   logic [1:0]                      issue_valid;
   logic [1:0][2:0]                 issue_bank;
   logic [NUM_BANKS-1:0][1:0]       issue_select;
 
   pb_read_issue #(.NUM_BANKS(NUM_BANKS)) u_read_issue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_pin_n),
+    .check_enable (rst_n),
     .rq0_valid    (rq0_valid),
     .rq0_handle   (rq0_handle),
     .rq0_ready    (rq0_ready),
@@ -179,7 +206,7 @@ module pb_top #(
     .rq1_handle   (rq1_handle),
     .rq1_ready    (rq1_ready),
     .read_banks   (read_banks),
-    .held         (held_request),
+    .held_event   (held_event),
     .issue_valid  (issue_valid),
     .issue_bank   (issue_bank),
     .issue_select (issue_select),
@@ -190,32 +217,34 @@ module pb_top #(
   );
 
   // Read data
-  logic [1:0]                      read_parity_error;
-  logic [1:0]                      read_bad_handle;
+  logic [1:0]                      read_beat_event;
+  logic [1:0]                      read_parity_event;
+  logic [1:0]                      read_bad_handle_event;
 
   pb_egress_xbar #(
     .NUM_BANKS (NUM_BANKS),
     .RD0_SPLIT (RD0_SPLIT),
     .RD1_SPLIT (RD1_SPLIT)
   ) u_egress_xbar (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .bank_reset_n      ({NUM_BANKS{rst_n}}),
-    .check_enable      (rst_n),
-    .scan_en           (scan_en),
-    .issue_valid       (issue_valid),
-    .issue_bank        (issue_bank),
-    .issue_select      (issue_select),
-    .bd_valid          (bd_valid),
-    .bd_data           (bd_data),
-    .bd_parity_error   (bd_parity_error),
-    .bd_bad_handle     (bd_bad_handle),
-    .rd0_valid         (rd0_valid),
-    .rd0_data          (rd0_data),
-    .rd1_valid         (rd1_valid),
-    .rd1_data          (rd1_data),
-    .read_parity_error (read_parity_error),
-    .read_bad_handle   (read_bad_handle)
+    .clk                   (clk),
+    .rst_n                 (reset_pin_n),
+    .bank_reset_n          (bank_reset_n),
+    .check_enable          (rst_n),
+    .scan_en               (scan_en),
+    .issue_valid           (issue_valid),
+    .issue_bank            (issue_bank),
+    .issue_select          (issue_select),
+    .bd_valid              (bd_valid),
+    .bd_data               (bd_data),
+    .bd_parity_error       (bd_parity_error),
+    .bd_bad_handle         (bd_bad_handle),
+    .rd0_valid             (rd0_valid),
+    .rd0_data              (rd0_data),
+    .rd1_valid             (rd1_valid),
+    .rd1_data              (rd1_data),
+    .read_beat_event       (read_beat_event),
+    .read_parity_event     (read_parity_event),
+    .read_bad_handle_event (read_bad_handle_event)
   );
 
   // Sensor
@@ -233,7 +262,7 @@ module pb_top #(
 
   pb_sensor_if u_sensor_if (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_pin_n),
     .sens_clk     (sens_clk),
     .sens_rst_n   (sens_rst_n),
     .temp_code    (temp_code),
@@ -245,32 +274,37 @@ module pb_top #(
 
   // Registers
   pb_regs #(.NUM_BANKS(NUM_BANKS)) u_regs (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .reg_req              (reg_req),
-    .reg_write            (reg_write),
-    .reg_addr             (reg_addr),
-    .reg_wdata            (reg_wdata),
-    .reg_ack              (reg_ack),
-    .reg_rdata            (reg_rdata),
-    .write_beat           (write_taken),
-    .ingress_parity_error (ingress_parity_error),
-    .read_beat            ({rd1_valid, rd0_valid}),
-    .read_parity_error    (read_parity_error),
-    .read_bad_handle      (read_bad_handle),
-    .held_request         (held_request),
-    .eligible             (eligible),
-    .free_rows            (free_rows),
-    .sensor_temp          (sensor_temp),
-    .sensor_volt          (sensor_volt),
-    .sensor_valid         (sensor_valid)
+    .clk                   (clk),
+    .rst_n                 (reset_pin_n),
+    .reg_req               (reg_req),
+    .reg_write             (reg_write),
+    .reg_addr              (reg_addr),
+    .reg_wdata             (reg_wdata),
+    .reg_ack               (reg_ack),
+    .reg_rdata             (reg_rdata),
+    .write_event           (write_event),
+    .ingress_parity_event  (ingress_parity_event),
+    .read_beat_event       (read_beat_event),
+    .read_parity_event     (read_parity_event),
+    .read_bad_handle_event (read_bad_handle_event),
+    .held_event            (held_event),
+    .eligible              (eligible),
+    .free_rows             (free_rows),
+    .sensor_temp           (sensor_temp),
+    .sensor_volt           (sensor_volt),
+    .sensor_valid          (sensor_valid)
   );
 
-  // Bank row
+  // Bank row, each bank with the reset register that also serves its write
+  // tap and crossbar links
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    always_ff @(posedge clk) begin
+      bank_reset_n[bank] <= reset_pin_n;
+    end
+
     pb_bank u_bank (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (bank_reset_n[bank]),
       .scan_en         (scan_en),
       .scan_in         (scan_in[4*bank +: 4]),
       .scan_out        (scan_out[4*bank +: 4]),
