@@ -127,19 +127,30 @@ module pb_ingress #(
 
   assign len = eop ? ~mty[5:4] : 2'd3;
 
-  // Parity of the stored words only
-  logic [31:0] word_error;
-  logic [31:0] word_stored;
+  // Parity check. Each level reduces neighbouring bits in pin order, words of
+  // 16 bits first and then the eight words of a slot lane, so that the wide
+  // part of the check stays beside the pins and only a few bits per lane
+  // travel to the beat register.
+  logic [31:0] word_data_parity;
+  logic [31:0] word_mismatch;
+  logic [3:0]  lane_parity;
+  logic [3:0]  lane_mismatch;
+  logic [3:0]  lane_stored;
   logic        error;
 
   always_comb begin
     for (int word = 0; word < 32; word++) begin
-      word_error[word]  = ^{data[16*word +: 16], word_parity[word]};
-      word_stored[word] = (word / 8) <= int'(len);
+      word_data_parity[word] = ^data[16*word +: 16];
+      word_mismatch[word]    = word_data_parity[word] ^ word_parity[word];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_parity[lane]   = ^word_data_parity[8*lane +: 8];
+      lane_mismatch[lane] = |word_mismatch[8*lane +: 8];
+      lane_stored[lane]   = lane <= int'(len);
     end
   end
 
-  assign error = |(word_error & word_stored);
+  assign error = |(lane_mismatch & lane_stored);
 
   // Lane meta bytes: occupied, first, last, bytes minus one, parity
   logic [3:0][3:0] lane_bytes;
@@ -148,8 +159,8 @@ module pb_ingress #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_bytes[lane] = (eop && lane == int'(len)) ? ~mty[3:0] : 4'hf;
-      if (lane <= int'(len)) begin
-        meta[8*lane +: 8] = {^data[128*lane +: 128] ^ error, lane_bytes[lane], eop, sop, 1'b1};
+      if (lane_stored[lane]) begin
+        meta[8*lane +: 8] = {lane_parity[lane] ^ error, lane_bytes[lane], eop, sop, 1'b1};
       end else begin
         meta[8*lane +: 8] = 8'h00;
       end
