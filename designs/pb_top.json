@@ -13,6 +13,8 @@
     "rtl/top/pb_ingress.sv",
     "rtl/top/pb_steer.sv",
     "rtl/top/pb_read_issue.sv",
+    "rtl/top/pb_write_tap.sv",
+    "rtl/top/pb_xbar_link.sv",
     "rtl/top/pb_write_bus.sv",
     "rtl/top/pb_handle_return.sv",
     "rtl/top/pb_egress_xbar.sv",
