@@ -196,7 +196,7 @@ four banks are eligible (a bank is eligible while it has four or more free
 rows) and while each port's handle queue can take every write that is in
 flight on that port. With exactly three eligible banks only one port is ready
 in a cycle, and the ports take turns. With two or fewer neither is ready. Both
-readies are low during ``rst_n``.
+readies are low while the block is in reset (see `Resets`_).
 
 The block picks a bank for each beat in cycle 1. The two beats of one cycle
 go to different banks, and never to a bank that a read of the same cycle uses.
