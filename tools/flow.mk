@@ -6,13 +6,17 @@ LAYOUT_TOOL ?= /usr/local/bin/laypnr
 EQUIV_TOOL ?= eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 
-FLOW_SETTINGS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1)
-
 # Cells kept out of the netlist: the platform's list, flops without a scan
 # twin, latches, and scan flops and clock gates, which come only from the
-# RTL's wrappers and the scan swap.
+# RTL's wrappers and the scan swap. The HB delay cells stay barred too:
+# freed for hold repair, they took the place of few buffers and cost 43 ps
+# of setup after global routing.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 FLOW_DONT_USE := $(SYNTH_DONT_USE) ICG*
+
+# Tool versions and cell lists count among every stage's settings.
+FLOW_SETTINGS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1) \
+  $(SYNTH_DONT_USE) $(FLOW_DONT_USE)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
