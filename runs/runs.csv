@@ -8,3 +8,5 @@ r06,pb_bank,route,flow constraints (ports 80%),-0.107,-2.620,0.001,,1244,,,r06_s
 r07,pb_bank,route,functional mode,-0.003,-0.003,-0.003,,0,,,r06_sram_edges.rst
 r08,pb_bank,abstract,functional and shift modes,-0.004,-0.004,0.001,1885,0,3326,22645,r08_full_run.rst
 r09,pb_bank,checks,broken inputs,,,,,,,,r09_checks_on_broken_inputs.rst
+r10,pb_bank,grt,functional mode (inputs at least 50 ps),-0.003,-0.003,0.020,,,,,r10_hold_buffers.rst
+r11,pb_bank,grt,functional mode (HB cells free),-0.046,-0.079,0.001,,,,,r10_hold_buffers.rst
