@@ -1,4 +1,4 @@
-r10 and r11: where the hold buffers go
+r10 to r12: where the hold buffers go
 ======================================
 
 r08 placed 5,335 hold buffers, a third of the bank's cells. Counted by
@@ -31,8 +31,13 @@ missed by 24 ps on the inputs, whose shift constraints still said 0.
 r11 freed the HB delay cells for repair (the platform bars them with the
 other cells under x1 drive): 4,706 buffers, 4,656 of them HB, and setup
 after global routing fell from -8 to -46 ps, as the slow cells landed on
-paths that also carry late data. Both were undone; the second stays
-barred in the flow's cell list. A rebuild of r08 after them gave the same
+paths that also carry late data. r12 lowered the flow's hold margin from 20 to 10 ps: 3,701 buffers, hold
++0.4 ps on the final layout, but setup there fell from -4 to -20 ps (TNS
+-152 ps), on the allocator's writes into the meta SRAM, whose inputs the
+placement had moved. All three were undone; the HB cells stay barred in
+the flow's cell list, and the margin stays at 20 ps, which also covers
+the few picoseconds that flat timing of the top has been seen to take
+from hold inside a block. A rebuild of r08 after them gave the same
 figures to the picosecond.
 
 .. list-table::
@@ -58,3 +63,8 @@ figures to the picosecond.
      - 4,706
      - -46 ps
      - +1 ps
+   * - r12
+     - hold margin 10 ps
+     - 3,701
+     - -9 ps (final -20 ps)
+     - +1 ps (final +0.4 ps)

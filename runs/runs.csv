@@ -10,3 +10,4 @@ r08,pb_bank,abstract,functional and shift modes,-0.004,-0.004,0.001,1885,0,3326,
 r09,pb_bank,checks,broken inputs,,,,,,,,r09_checks_on_broken_inputs.rst
 r10,pb_bank,grt,functional mode (inputs at least 50 ps),-0.003,-0.003,0.020,,,,,r10_hold_buffers.rst
 r11,pb_bank,grt,functional mode (HB cells free),-0.046,-0.079,0.001,,,,,r10_hold_buffers.rst
+r12,pb_bank,abstract,functional mode (hold margin 10 ps),-0.020,-0.152,0.0004,,0,,,r10_hold_buffers.rst
