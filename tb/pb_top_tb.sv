@@ -715,9 +715,12 @@ module pb_top_tb;
     end
   endfunction
 
+  // Every register, then unmapped addresses, most of them one address bit
+  // away from a register or from a mapped group of eight
   logic [7:0] register_list [$] = '{8'h00, 8'h01, 8'h02, 8'h08, 8'h09, 8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e,
                                     8'h0f, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h20,
-                                    8'h03, 8'h07, 8'h18, 8'h1f, 8'h21, 8'h40, 8'h80, 8'hff};
+                                    8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h18, 8'h1f, 8'h21, 8'h22, 8'h24,
+                                    8'h28, 8'h30, 8'h40, 8'h48, 8'h50, 8'h60, 8'h80, 8'h90, 8'ha0, 8'hff};
 
   function automatic void engine_registers();
     bit free;
@@ -1439,7 +1442,8 @@ module pb_top_tb;
 
   // Register port
   task automatic test_registers();
-    logic [7:0] read_only [$] = '{8'h00, 8'h01, 8'h02, 8'h08, 8'h0f, 8'h20, 8'h03, 8'h18, 8'h21, 8'h80, 8'hff};
+    logic [7:0] read_only [$] = '{8'h00, 8'h01, 8'h02, 8'h08, 8'h0f, 8'h20, 8'h03, 8'h04, 8'h18, 8'h21, 8'h24,
+                                  8'h80, 8'hff};
     struct packed { logic write; logic [7:0] addr; } overlap [9];
     watchdog_cycles = 2500;
     take_registers();
