@@ -49,13 +49,17 @@ package pb_ref_pkg;
   localparam int CNT_HELD = 7;
   localparam int NUM_COUNTERS = 8;
 
-  // The interface says in which cycle write beats and read errors are
-  // counted, but not ingress parity errors, so they may count in cycle 1 or 2.
-  localparam int CNT_INGRESS_LATE = 8;
+  // Cycles in which events are counted: writes and held requests from
+  // the cycle in which they are taken, reads from the one in which the beat
+  // is on the read port
+  localparam int WRITE_COUNTED = 2;
+  localparam int INGRESS_ERROR_COUNTED = 3;
+  localparam int HELD_COUNTED = 2;
+  localparam int READ_COUNTED = 1;
 
   // A power of two, because Verilator 5.046 mishandles arrays of queues of
   // other sizes
-  localparam int COUNT_LOGS = 16;
+  localparam int COUNT_LOGS = 8;
 
   // Run state
   int num_banks = MAX_BANKS;
@@ -514,8 +518,6 @@ package pb_ref_pkg;
 
   function automatic void counter_restart(int counter, int cycle);
     counter_start[counter].push_back(cycle);
-    if (counter == CNT_INGRESS_PARITY)
-      counter_start[CNT_INGRESS_LATE].push_back(cycle);
   endfunction
 
   function automatic void counters_reset(int reset_cycle);

@@ -148,8 +148,9 @@ module pb_top_tb;
   int cycle = 0;
   bit reset_seen = 0;
   bit in_reset = 0;
+  int reset_edge = -1;
   int release_edge = -1;
-  logic rst_sampled = 1'b0;
+  logic [1:0] rst_before = 2'b00;
   logic [1:0] wr_taken = '0;
   logic [1:0] rq_taken = '0;
   bit pair_before = 0;
@@ -336,10 +337,6 @@ module pb_top_tb;
       if (value[31:9] != 0 || int'(value) < low || int'(value) > high)
         return $sformatf("FREE_ROWS%0d read %0d, expected %0d to %0d", bank, value, low, high);
       return "";
-    end else if (addr == REG_COUNTERS + CNT_INGRESS_PARITY) begin
-      want = counter_value(CNT_INGRESS_PARITY, snapshot);
-      if (value === counter_value(CNT_INGRESS_LATE, snapshot))
-        return "";
     end else if (addr >= REG_COUNTERS && addr < REG_COUNTERS + NUM_COUNTERS) begin
       want = counter_value(int'(addr - REG_COUNTERS), snapshot);
     end else begin
@@ -377,11 +374,9 @@ module pb_top_tb;
         op.bad = 0;
         ops.push_back(op);
         writes_waiting[port].push_back(cycle);
-        count_event(CNT_WR0 + port, cycle + 1);
-        if (ingress_error(wr_data[port])) begin
-          count_event(CNT_INGRESS_PARITY, cycle + 1);
-          count_event(CNT_INGRESS_LATE, cycle + 2);
-        end
+        count_event(CNT_WR0 + port, cycle + WRITE_COUNTED);
+        if (ingress_error(wr_data[port]))
+          count_event(CNT_INGRESS_PARITY, cycle + INGRESS_ERROR_COUNTED);
         wr_taken[port] = 1'b1;
         writes_taken[port]++;
       end
@@ -470,14 +465,14 @@ module pb_top_tb;
         read_beat(rq_handle[port], beat, bad, parity_error);
         expected[port].push_back(beat);
         expected_handle[port].push_back(rq_handle[port]);
-        count_event(CNT_RD0 + port, request.due);
+        count_event(CNT_RD0 + port, request.due + READ_COUNTED);
         if (bad) begin
           bad_reads++;
-          count_event(CNT_BAD_HANDLE, request.due);
+          count_event(CNT_BAD_HANDLE, request.due + READ_COUNTED);
         end
         if (parity_error) begin
           poisoned_reads++;
-          count_event(CNT_READ_PARITY, request.due);
+          count_event(CNT_READ_PARITY, request.due + READ_COUNTED);
         end
         op.cycle = cycle + BANK_OFFSET + held;
         op.write = 0;
@@ -488,7 +483,7 @@ module pb_top_tb;
         op.known = 1;
         ops.push_back(op);
         if (held) begin
-          count_event(CNT_HELD, cycle + 1);
+          count_event(CNT_HELD, cycle + HELD_COUNTED);
           held_requests++;
         end
       end
@@ -580,41 +575,45 @@ module pb_top_tb;
     end
   endfunction
 
+  // rst_n reaches the logic two edges late. With E the first edge that
+  // samples it low and F the first that samples it high, the outputs are
+  // low in the cycles that start at E + 2 to F + 1, transfers of the
+  // cycles before E + 2 are dropped unseen, and the cycle that starts at
+  // F + 2 is the first one out of reset. in_reset covers edges E to F + 2.
   always @(posedge clk) begin
     cycle++;
     cycle_now = cycle;
-    sensor_clk_edge(rst_n);
-    rst_sampled = rst_n;
+    sensor_clk_edge(rst_before[1]);
+    rst_before = {rst_before[0], rst_n};
     wr_taken = '0;
     rq_taken = '0;
-    if (rst_n !== 1'b1) begin
-      if (!in_reset) begin
-        in_reset = 1;
-        reset_seen = 1;
-        reset_model(cycle);
-      end else begin
-        check_outputs_low("during rst_n");
-      end
-    end else if (reset_seen) begin
-      if (in_reset) begin
-        in_reset = 0;
+    if (rst_n !== 1'b1 && !in_reset) begin
+      in_reset = 1;
+      reset_seen = 1;
+      reset_edge = cycle;
+      release_edge = -1;
+      reset_model(cycle);
+    end else if (in_reset) begin
+      if (rst_n === 1'b1 && release_edge < 0)
         release_edge = cycle;
-        check_outputs_low("in the last cycle of rst_n");
-      end else begin
-        if (cycle == release_edge + 1) begin
-          if (wr_ready !== 2'b11)
-            fail($sformatf("wr_ready %b in the first cycle after rst_n", wr_ready));
-          if (rq_ready !== 2'b11)
-            fail($sformatf("rq_ready %b in the first cycle after rst_n", rq_ready));
-        end
-        monitor_writes();
-        monitor_handles();
-        monitor_requests();
-        monitor_beats();
-        monitor_registers();
-        advance_model();
-        run_register_checks();
+      if (cycle >= reset_edge + 3)
+        check_outputs_low(release_edge < 0 ? "during rst_n" : "before the reset has left the logic");
+      if (release_edge >= 0 && cycle == release_edge + 2)
+        in_reset = 0;
+    end else if (reset_seen) begin
+      if (cycle == release_edge + 3) begin
+        if (wr_ready !== 2'b11)
+          fail($sformatf("wr_ready %b in the first cycle out of reset", wr_ready));
+        if (rq_ready !== 2'b11)
+          fail($sformatf("rq_ready %b in the first cycle out of reset", rq_ready));
       end
+      monitor_writes();
+      monitor_handles();
+      monitor_requests();
+      monitor_beats();
+      monitor_registers();
+      advance_model();
+      run_register_checks();
     end
     if (errors >= max_errors)
       end_run();
@@ -725,7 +724,7 @@ module pb_top_tb;
   function automatic void engine_registers();
     bit free;
     reg_req = 1'b0;
-    free = rst_sampled === 1'b1 && cycle + 1 > reg_last_accept + 2;
+    free = reset_seen && !in_reset && cycle + 1 > reg_last_accept + 2;
     if (poll_sensor) begin
       if (free) begin
         reg_req = 1'b1;
@@ -813,7 +812,7 @@ module pb_top_tb;
   endtask
 
   task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] data, output logic [31:0] value);
-    while (!(rst_sampled === 1'b1 && cycle + 1 > reg_last_accept + 2))
+    while (!(reset_seen && !in_reset && cycle + 1 > reg_last_accept + 2))
       @(negedge clk);
     reg_req = 1'b1;
     reg_write = write;
@@ -891,6 +890,13 @@ module pb_top_tb;
     rst_n = 1'b0;
     wait_cycles(length);
     rst_n = 1'b1;
+  endtask
+
+  // Falling clk edge in the first cycle out of reset
+  task automatic wait_reset_done();
+    do
+      @(negedge clk);
+    while (in_reset);
   endtask
 
   task automatic sens_reset(int length);
@@ -1392,9 +1398,9 @@ module pb_top_tb;
     drive_writes = 1;
     write_percent = 100;
     write_budget = 2;
-    wait_cycles(15);
+    wait_cycles(16);
     rst_n = 1'b1;
-    @(negedge clk);
+    wait_reset_done();
     rq_handle[0] = stale[0];
     rq_handle[1] = stale[stale.size() - 1];
     rq_valid = 2'b11;
@@ -1404,7 +1410,7 @@ module pb_top_tb;
     @(negedge clk);
     reg_req = 1'b0;
     if (rq_taken != 2'b11 || wr_taken != 2'b11)
-      fail("the first cycle after rst_n took no request or write");
+      fail("the first cycle out of reset took no request or write");
     rq_valid = 2'b00;
 
     // A stale handle that equals a new one reads the new beat
@@ -1487,10 +1493,13 @@ module pb_top_tb;
       wait_cycles(random_below(4));
     end
 
-    // Requests during rst_n get no acknowledge
+    // Requests get no acknowledge until the reset has left the logic, and
+    // the first cycle after it takes one
     @(negedge clk);
     rst_n = 1'b0;
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 16 || in_reset; step++) begin
+      if (step == 16)
+        rst_n = 1'b1;
       reg_req = 1'b1;
       reg_write = chance(50);
       reg_addr = register_list[random_below(register_list.size())];
@@ -1498,8 +1507,6 @@ module pb_top_tb;
       @(negedge clk);
     end
     reg_req = 1'b0;
-    rst_n = 1'b1;
-    @(negedge clk);
     reg_read(REG_COUNTERS + CNT_WR0);
     wait_cycles(20);
     read_all_registers();
@@ -1529,7 +1536,7 @@ module pb_top_tb;
     rst_n = 1'b1;
     rq_valid = 2'b00;
     reg_req = 1'b0;
-    @(negedge clk);
+    wait_reset_done();
     rq_handle[0] = stale[0];
     rq_handle[1] = stale[1];
     rq_valid = 2'b11;
@@ -1538,7 +1545,7 @@ module pb_top_tb;
     reg_addr = REG_SENSOR;
     @(negedge clk);
     if (rq_taken != 2'b11)
-      fail("the first cycle after rst_n took no read request");
+      fail("the first cycle out of reset took no read request");
     reg_req = 1'b0;
     rq_valid = 2'b00;
     drive_reads = 1;
@@ -1630,7 +1637,7 @@ module pb_top_tb;
     rst_n = 1'b1;
     rq_valid = 2'b00;
     reg_req = 1'b0;
-    @(negedge clk);
+    wait_reset_done();
     reg_req = 1'b1;
     reg_write = 1'b0;
     reg_addr = REG_SENSOR;
@@ -1707,8 +1714,9 @@ module pb_top_tb;
     wait_sensor_count(COPY_FIRST + 16 + 12);
     clk_reset(200);
 
-    // rst_n from each clk cycle around a transfer
-    for (int offset = -1; offset < 8; offset++) begin
+    // rst_n from each clk cycle around a transfer, counted where the
+    // reset reaches the logic two edges after the pin
+    for (int offset = -3; offset < 8; offset++) begin
       wait_copy(offset);
       rst_n = 1'b0;
       wait_cycles(16);
