@@ -259,15 +259,18 @@ every stored slot inverted, so it reads back with those slots' word parities
 inverted, and it counts as a read parity error when it is read.
 
 A read that finds any slot of its handle not live (a handle read twice, never
-issued, or issued before ``rst_n``) changes no state. It returns a beat with
+issued and naming a slot not live, or issued before ``rst_n``) changes no
+state. It returns a beat with
 data, sop, eop and mty zero and all 32 parity bits set, and it counts a bad
 handle. A row is freed when its last live slot is read, unless it is one of
 the bank's four open rows, which stay open, empty or not, until a write
 closes them. After the buffer drains, every row of a bank is either free or
 open with no live slot, and each can take new fragments.
 
-The live-slot check catches a stale handle only while its slots have not been
-reused. After a reset the same row and slot are handed out again, and an old
+A never-issued handle whose slots are all live, part of one fragment or
+spanning two, passes the check: it returns those slots as a good beat and
+clears them, and the owners' later reads are bad handles. The live-slot check
+catches a stale handle only while its slots have not been reused. After a reset the same row and slot are handed out again, and an old
 handle that equals a new one reads the new beat. The queue manager must
 therefore discard every handle that it holds when ``rst_n`` is asserted, and
 read each handle exactly once.

@@ -204,7 +204,8 @@ A write of L slots (L = ``bw_len`` + 1) is placed in one cycle as follows.
    largest tail (least free room); on a tie, the lowest entry number.
 2. If none fits, open a new row from the free-row register at slot 0. It goes
    into the lowest invalid entry, or else replaces the entry with the largest
-   tail, which is closed. A closed row whose mask is zero is freed.
+   tail (on a tie, the lowest entry number), which is closed. A closed row
+   whose mask is zero is freed.
 3. The fragment takes slots tail to tail + L − 1, those bits are set in the
    row's mask, the tail advances by L, and the lane meta bytes are merged into
    the entry's meta word. A new entry's meta word starts at zero.
@@ -212,7 +213,9 @@ A write of L slots (L = ``bw_len`` + 1) is placed in one cycle as follows.
    has no write mask. That is why only open rows take fragments.
 
 The free-row register holds the lowest-numbered free row, found a cycle
-earlier. A new row keeps at least four free slots after its first fragment,
+earlier. It is loaded every cycle from the free rows as they stand at the
+start of the cycle, so in the cycle after a row is opened it may still name
+that row. Reset loads it with row 0. A new row keeps at least four free slots after its first fragment,
 and every fragment fits in four, so two writes in a row never both open a
 row, and the one-cycle-old free row is always still free when it is used.
 
@@ -224,10 +227,19 @@ A read that finds a slot not live changes no state.
 Reset clears every mask and invalidates every entry, so all 256 rows are free
 after it.
 
-The eligible flag drops while fewer than four rows are free. Between a flag's
-update and the allocation of the last write steered on the old flag, at most
-six writes reach one bank, and at most every other one opens a row, so four
-rows of reserve are enough.
+The eligible flag drops while fewer than four rows are free. The flag and
+``bs_free_rows`` are loaded every cycle from the free rows at the start of the
+cycle, and reset sets the flag and a count of 256. Between a flag's update
+and the allocation of the last write steered on the old flag, at most six
+writes reach one bank, and at most every other one opens a row, so four rows
+of reserve are enough. The protocol model shows that this leaves no margin:
+the reserve covers the write of the last cycle with four free rows, one write
+while the flag register still shows the old value, and six more, of which at
+most four open a row. A seventh write, or a second cycle of flag delay, would
+need a fifth row, so any change to the steering pipeline must recount it.
+Rows must also number at least the open entries plus the reserve (256 is far
+above 4 + 4), or a drained bank whose rows are all held open would stay
+ineligible.
 
 Top level
 ---------
