@@ -38,6 +38,15 @@ module pb_top_tb;
     end
   end
 
+  // The design's own assertions start once the first reset has passed its
+  // two register stages. Before that its registers hold whatever power-up
+  // gave them, and an invariant check of them means nothing.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
+
   // Design ports
   logic rst_n = 1'b0;
   logic sens_rst_n = 1'b0;

@@ -294,8 +294,8 @@ module bank_alloc (
     result_slot <= write_slot;
   end
 
-  // Invariants. The registered reset is itself unknown at the first edge,
-  // so the checks also wait for the reset pin, which is low from power-up.
+  // Invariants. The registered reset is itself unknown at the first edges,
+  // so the checks also wait for the reset port.
   always_ff @(posedge clk) begin
     if (check_enable) begin
       assert (!(write_valid && read_valid));
