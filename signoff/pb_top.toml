@@ -18,9 +18,9 @@ sdc = ["flow/pb_top/pb_top_shift.sdc"]
 
 [[macro]]
 name = "pb_bank"
-lef = "build/pb_bank/views/pb_bank.lef"
+lef = "build/pb_bank/abstract/pb_bank.lef"
 gds = "build/pb_bank/results/6_final.gds"
-lib = { slow = "build/pb_bank/views/pb_bank_slow.lib", typical = "build/pb_bank/views/pb_bank_typ.lib", fast = "build/pb_bank/views/pb_bank_fast.lib" }
+lib = { slow = "build/pb_bank/abstract/pb_bank_slow.lib", typical = "build/pb_bank/abstract/pb_bank_typ.lib", fast = "build/pb_bank/abstract/pb_bank_fast.lib" }
 report = "build/signoff/pb_bank/report.json"
 
 [[macro]]
