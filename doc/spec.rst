@@ -289,3 +289,173 @@ bit is 0, so a code frozen by ``sens_rst_n`` is never shown as valid.
 The held codes change only on the sensor edge that toggles the flag, and the
 ``clk`` side loads them at least two ``clk`` cycles after it sees that toggle,
 so the data crossing is qualified by the synchronized flag and never torn.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` cannot reach some 7,000 top registers and eight bank pins across a
+695 um die in one cycle (the first top placement missed by 359 ps there). It
+is registered once beside its west-edge pin (``reset_pin_n``) and once more
+beside each group of loads: each bank's ``rst_n`` pin with its write tap and
+crossbar links (``bank_reset_n[b]``), each write port, each crossbar half and
+read port, the handle return, the read issue, the register port and the
+sensor interface. The top's logic thus enters and leaves reset two edges
+after the pin, and a bank one edge later still, because the bank registers
+its own ``rst_n`` port. The ready registers leave reset with the top's logic,
+and a write taken in the first ready cycle reaches its bank two cycles later,
+when the bank has left reset too. The interface document states the timing
+at the ports. The sensor flag synchronizers take no reset, as above.
+
+Write buses and crossbar links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each write bus runs the length of the strip, and each bank takes one of the
+two through its own tap (``pb_write_tap``), a 2:1 select with its own select
+register, so that the select's fanout of about 550 multiplexers stays under
+that bank. Each half of each read chain is built from one link per bank
+(``pb_xbar_link``): the link ORs its bank's beat, masked by its own select
+registers, into the word that arrives from the farther bank and passes one
+554-bit word on. Synthesis keeps every tap and link as a unit. Without that it
+merged up to three banks' words into one AND-OR cell, so two words crossed
+the strip where the plan has one, and global routing overflowed. With one
+word a chain, a vertical cut of the strip crosses the two write buses and the
+two read chains, about 2,200 wires.
+
+Event counters
+~~~~~~~~~~~~~~
+
+Every event that the register port counts is registered beside its source
+and counted a cycle later, so that no single-cycle path crosses the strip
+into the counters. The interface document gives the counting cycles.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The die is 694.98 by 347.49 um (2.00:1), with a core of 692.82 by 345.33 um.
+The eight banks (80 by 260 um each) stand in a row along the north edge of the
+core, banks 0 to 3 west and 4 to 7 east of a sensor column of 40.24 um, with
+channels of 2.08 um between neighbouring banks. The bank origins lie on a
+0.144 um step, so that the banks' M3 and M5 pins meet the top's tracks. The
+strip below the bank row is 85.33 um tall and holds all top logic but the
+sensor interface.
+
+The sensor (24 by 30 um) sits at the north end of the column. Its keep-out,
+the sensor and its 5 um halo, is 34 by 40 um at (330.52, 306.41) to (364.52,
+346.41). It holds no cells (a placement blockage) and no signal wires but the
+sensor's own (routing blockages on M1 to M7 over the halo ring, leaving a gap
+to the south-edge pins). The column below the keep-out holds a 30 um band for
+the sensor interface, and the rest of it is blocked, because the placer
+otherwise filled it with crossbar cells whose wires could leave it only over
+the banks.
+
+The size follows from the area. The 72 SRAMs take 95,504.6 um2 (64 of
+16.72 by 84 um and 8 of 16.72 by 42 um), and the sensor 720 um2. The bank row
+is 8 x 80 + 6 x 2.08 + 40.24 = 692.7 um wide, so a 2:1 die is about 347 um
+tall, and the strip takes the 85 um that the 260 um banks leave.
+
+South-edge pins follow the neighbour's order, west to east: ``wr0_``,
+``rd0_``, ``wr1_``, ``rd1_``, ``hd0_``, ``hd1_``, ``rq0_``, ``rq1_``, each bus
+with bit 0 westmost and then its valid and ready. The register port, ``rst_n``,
+``clk`` and scan are on the west edge, and ``sens_clk`` and ``sens_rst_n`` on
+the north edge at the sensor column.
+
+Bank
+~~~~
+
+A bank is 80 by 260 um. Its eight data SRAMs stand in two tiers of four at the
+north (2 x 84 um plus 0.24 um between the tiers). In each tier a mirrored (MY)
+SRAM faces an unmirrored (R0) one across a corridor of 6 um, so that every
+SRAM's pins face a corridor, and the two inner SRAMs abut. Four SRAMs of
+16.72 um and two corridors give 78.9 um of the core width. The corridor rows
+run to one site short of the SRAM edges, a tap stands in every corridor row,
+and the per-column write data and read gates are placed there. The meta SRAM
+and the allocator fill the south band with the port registers beside the
+south-edge pins. SRAMs are placed R0 or MY only, and each SRAM edge lies
+60 nm or more from a row boundary, which the router needs.
+
+Clocks and modes
+----------------
+
+``clk`` enters at a west-edge pin beside the strip, and its tree runs along
+the strip to the strip's registers and to each bank's clock pin at the middle
+of its south edge. The banks' own trees sit behind those pins, so the top
+tree reaches the bank pins about one bank insertion delay earlier than its
+own registers. ``sens_clk`` enters at the north edge of the sensor column and
+runs down the column's margins beside the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``sens_clk``
+     - ``scan_en``
+   * - ``func``
+     - 1.0 ns
+     - 20 ns
+     - 0
+   * - ``shift``
+     - 5.0 ns
+     - 20 ns
+     - 1
+
+Every register is a scan flop. Each bank has four ``clk`` chains, and the top
+eight ``clk`` chains and one ``sens_clk`` chain, each of at most 1,200 flops.
+The ASAP7 scan flop has only an inverted output, so the chains invert. Every
+clock gate is the ASAP7 ICG with its test enable on ``scan_en``.
+
+Bank port budgets
+-----------------
+
+Every bank input goes straight into a register and every output comes from
+one, so the bank keeps 30% of the cycle (300 ps) for the wire from its pin to
+that register, or from it to the pin, and the top gets 700 ps for its strip
+wires, counted from the mean clock arrival at the registers. The longest top
+wire to a bank pin is a write bus from a port register at the west end to
+bank 7, about 600 um. Buffered, that is under 400 ps at the slow corner,
+which leaves the top's launch, derates and uncertainty inside the 700 ps. The
+budgets are the same for every bank pin, so they hold in all eight
+placements.
+
+Power
+-----
+
+The static IR-drop limit of 2% is shared between the levels: 0.5% in the
+bank, which is fed over its M6 straps, and 1.5% at the top. The bank row draws
+about 2.3 W/mm2 (34.5 mW of SRAM in each bank, at 4 mW for each 256x128 and
+2.5 mW for each 256x64, plus its logic), so the top's bumps stand about 40 um
+apart for each rail (151 for ``VDD`` and 135 for ``VSS``), and sign-off takes
+the bump sites as the supplies' sources. M8 and M9 carry straps 4 um apart,
+so that every 16 um bump pad covers straps of its own net. ``VDD_SENSOR`` is
+the sensor's own 0.7 V net, fed from two bumps above the sensor column and
+taking the place of ``VDD`` in the mesh over the keep-out, and the sensor's
+1 mW is its load.
+
+Sensor views
+------------
+
+The sensor's sheet gives its size, clock and code timing. What it leaves open
+was chosen as below and stands in its LEF and Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 24 x 30 um, signal pins on M5 along the south edge at 0.96 um
+       pitch, ``clk`` in the middle
+   * - supply pins
+     - seven M6 stripes of 0.544 um, ``VSS`` and ``VDD_SENSOR`` alternating
+   * - obstructions
+     - M1 to M5 over the whole body
+   * - ``clk`` pin
+     - 1.0 fF, 100 ps maximum transition, 16 ns minimum period, 7 ns
+       minimum pulse width
+   * - code clock-to-output
+     - 3,000 ps slow (the sheet's figure), 2,000 ps typical, 1,400 ps fast
+   * - code drive
+     - 3.2, 2.0 and 1.3 ps/fF, 40 fF maximum load
