@@ -34,7 +34,7 @@ define RUN_synth
 @mkdir -p $(SYNTH_DIR)
 @DESIGN_NAME=$(DESIGN_NAME) SYNTH_FILES='$(RTL_FILES)' SYNTH_LIBS='$(SLOW_LIBS)' \
   SYNTH_SDC=$(LEVEL_SDC) SYNTH_OUT=$(SYNTH_DIR) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-  NUM_CORES=$(NUM_CORES) $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 \
+  SYNTH_KEEP_MODULES='$(SYNTH_KEEP_MODULES)' NUM_CORES=$(NUM_CORES) $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 \
   || { tail -40 $(LOGS)/synth.log; exit 1; }
 @cp $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/1_2_yosys.v
 @echo 'source $(LEVEL_SDC)' > $(RESULTS)/1_2_yosys.sdc

@@ -18,6 +18,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Modules kept as units of the layout. Each instance keeps its borders but
+# is sized with the timing of the whole design.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && [llength $::env(SYNTH_KEEP_MODULES)]} {
+    set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
