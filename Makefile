@@ -36,7 +36,7 @@ include tools/flow.mk
 -include tools/sim.mk
 
 # Stage inputs
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc)
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc) $(POST_SYNTH_TCL)
 FLOORPLAN_INPUTS := flow/$(LEVEL)/config.mk $(FOOTPRINT_TCL) flow/common/pins.tcl $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
 GPLACE_INPUTS := $(POST_GLOBAL_PLACE_TCL) $(wildcard flow/common/scan_*.tcl flow/common/report_timing.tcl)
 PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
@@ -55,7 +55,7 @@ STAGES := synth floorplan gplace place cts grt route finish abstract
 # own, so its stage runs and fails on it.
 hash = $(shell { echo '$(1) $(NUM_CORES) $(FLOW_SETTINGS)'; for f in $(2); do echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; } | sha256sum | cut -c1-16)
 
-KEY_synth := $(call hash,,$(SYNTH_INPUTS))
+KEY_synth := $(call hash,$(SYNTH_KEEP_MODULES),$(SYNTH_INPUTS))
 KEY_floorplan := $(call hash,$(KEY_synth),$(FLOORPLAN_INPUTS))
 KEY_gplace := $(call hash,$(KEY_floorplan),$(GPLACE_INPUTS))
 KEY_place := $(call hash,$(KEY_gplace),$(PLACE_INPUTS))
