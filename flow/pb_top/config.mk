@@ -23,6 +23,12 @@ export ADDITIONAL_LIBS = $(BANK_VIEWS)/pb_bank_slow.lib $(SENSOR_VIEWS)/pvt_sens
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pb_bank/results/6_final.gds
 export GDS_ALLOW_EMPTY = pvt_sensor
 
+# Synthesis
+# Each write tap and crossbar link stays a unit, so that no cell joins the
+# words of two banks and each can be placed at its own bank.
+export SYNTH_KEEP_MODULES = pb_xbar_link pb_write_tap
+export POST_SYNTH_TCL = $(FLOW_LEVEL_DIR)/check_netlist.tcl
+
 # Constraints
 export SDC_FILE = $(FLOW_LEVEL_DIR)/pb_top_flow.sdc
 export LEVEL_SDC = $(FLOW_LEVEL_DIR)/pb_top_flow.sdc
