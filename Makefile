@@ -29,8 +29,9 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 kit_libs = $(foreach v,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(v)_$(1)_nldm_2*.lib*))) $(ADDITIONAL_LIBS)
 SLOW_LIBS := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
 FAST_LIBS := $(call kit_libs,FF)
-export KIT_LEFS SLOW_LIBS FAST_LIBS
+export KIT_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS
 
 include tools/flow.mk
 -include tools/sim.mk
