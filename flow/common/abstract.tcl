@@ -4,7 +4,7 @@ set corner $::env(ABSTRACT_CORNER)
 set design $::env(DESIGN_NAME)
 set out $::env(ABSTRACT_DIR)
 
-foreach lib [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}] {
+foreach lib $::env([dict get {slow SLOW_LIBS typ TYPICAL_LIBS fast FAST_LIBS} $corner]) {
     read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
