@@ -76,7 +76,7 @@ ABSTRACT_DIR := $(BUILD)/abstract
 define RUN_abstract
 @mkdir -p $(ABSTRACT_DIR)
 @sed '/set_driving_cell/d' $(firstword $(MODE_SDC_FILES)) > $(ABSTRACT_DIR)/$(DESIGN_NAME)_abstract.sdc
-@for corner in slow fast; do \
+@for corner in slow typ fast; do \
   ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(ABSTRACT_DIR)) RESULTS_DIR=$(abspath $(RESULTS)) \
   $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(NUM_CORES) flow/common/abstract.tcl \
     > $(LOGS)/abstract_$$corner.log 2>&1 || { tail -40 $(LOGS)/abstract_$$corner.log; exit 1; }; \
