@@ -11,7 +11,9 @@ read_def $::env(IMAGE_DEF)
 file mkdir $::env(IMAGE_DIR)
 set name [file rootname [file tail $::env(IMAGE_DEF)]]
 
-save_image -resolution 0.1 $::env(IMAGE_DIR)/$name.png
+# Supply straps hidden, so that the cells show
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE_DIR)/$name.png
 if {![file exists $::env(IMAGE_DIR)/$name.png]} {
     puts "no picture written"
     exit 1
