@@ -417,8 +417,11 @@ wires, counted from the mean clock arrival at the registers. The longest top
 wire to a bank pin is a write bus from a port register at the west end to
 bank 7, about 600 um. Buffered, that is under 400 ps at the slow corner,
 which leaves the top's launch, derates and uncertainty inside the 700 ps. The
-budgets are the same for every bank pin, so they hold in all eight
-placements.
+budgets are the same for every bank, so they hold in all eight placements.
+One pin differs: ``bw_valid`` enables the clock gate of the input data
+register, and the tree clocks that gate about 180 ps ahead of the registers'
+mean arrival, so the top drives it within 600 ps from its tap register beside
+the bank.
 
 Power
 -----

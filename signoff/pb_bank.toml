@@ -17,6 +17,11 @@ sdc = ["flow/pb_bank/pb_bank_shift.sdc"]
 
 # Bank port budgets, derived in the specification (Bank port budgets)
 [[timing.port]]
+name = ["bw_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.700]

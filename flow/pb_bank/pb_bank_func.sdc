@@ -40,3 +40,8 @@ set_input_delay {*}$outside -max [expr {$share * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {$share * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# The write valid enables the input register's clock gate, which the tree
+# clocks well ahead of the registers' mean arrival. The top drives it from
+# the tap register beside the bank, so it takes 100 ps less of the cycle.
+set_input_delay {*}$outside -max [expr {($share - 0.10) * $period}] [get_ports bw_valid]
