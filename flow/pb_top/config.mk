@@ -48,6 +48,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The clock trunk runs the length of the strip from its west pin, so its
+# nets above the leaves take the two top layers, whose resistance is a
+# half to a quarter of the lower ones'.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Pins: the neighbours' order west to east on the south edge, each bus with
 # bit 0 first, then the register port, reset, clock and scan on the west
@@ -75,13 +79,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_detail_place.tcl
 
 # Placement
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 

@@ -181,3 +181,61 @@ puts [format "floorplan: core %.2f x %.2f um, banks %.2f x %.2f um, column %.2f 
   [expr {$column_ux - $column_lx}] [expr {$bank_y - $core_ly}]]
 
 source [file join [file dirname [info script]] pins.tcl]
+
+# Placement regions
+# Each region holds the cells named to it, and other cells may use it too.
+# The handle queues stand at the handle pins, because hd_ready leaves them
+# half a cycle, and the register port's access and read data registers at
+# its pins on the west edge.
+
+proc port_span {patterns} {
+  set xs {}
+  set ys {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+  }
+  if {![llength $xs]} {
+    error "floorplan: no port matches $patterns"
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc add_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} {
+    error "floorplan: no cell for region $name"
+  }
+  puts "floorplan: region $name holds $count cells"
+}
+
+set strip_ly [$core yMin]
+
+set reach [ord::microns_to_dbu 30.0]
+lassign [port_span {hd0_* hd1_*}] handle_lx handle_ly handle_ux handle_uy
+add_region handle_queues [list [expr {$handle_lx - $reach}] $strip_ly [expr {$handle_ux + $reach}] \
+  [expr {$strip_ly + $reach}]] {u_handle_return.g_queue* u_handle_return.handle_popped*}
+
+lassign [port_span {reg_*}] register_lx register_ly register_ux register_uy
+add_region register_port [list [$core xMin] [expr {max([$core yMin], $register_ly - $reach / 3)}] \
+  [expr {[$core xMin] + $reach}] [expr {$register_uy + $reach / 3}]] {u_regs.reg_rdata* u_regs.reg_ack* u_regs.access_* u_regs.accepting*}

@@ -8,3 +8,8 @@ source [file join [file dirname [info script]] pb_top_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# scan_en holds still within a mode, so toward the sens_clk registers it is
+# bounded by half a sensor cycle instead of the nearest clk edge, which would
+# ask for 1 ns from the west edge to the sensor column.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks sens_clk]
