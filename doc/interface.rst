@@ -272,8 +272,9 @@ spanning two, passes the check: it returns those slots as a good beat and
 clears them, and the owners' later reads are bad handles. The live-slot check
 catches a stale handle only while its slots have not been reused. After a reset the same row and slot are handed out again, and an old
 handle that equals a new one reads the new beat. The queue manager must
-therefore discard every handle that it holds when ``rst_n`` is asserted, and
-read each handle exactly once.
+therefore discard every handle that it took before the cycle that starts at
+edge F+2 of a reset (see `Resets`_), and read each handle exactly once. A
+handle taken in the cycle of edge E still names a row that the reset frees.
 
 A read of a handle that the block has not yet offered on its handle port is
 not allowed: its outcome is undefined.
@@ -411,12 +412,14 @@ two ``sens_clk`` edges, so that the flag synchronizer holds a known value.
 ``rst_n`` reaches the block's registers through two register stages (one
 beside the pin, one beside each group of loads), because no single cycle can
 carry it across the die. Call E the first clock edge that samples ``rst_n``
-low, and F the first edge that samples it high again. From the third edge
-after E (E+2) until F+2, every ready, ``hdN_valid``, ``rdN_valid`` and
-``reg_ack`` is low, and ``reg_req`` is ignored. Transfers taken between E and
-E+2 are dropped with everything else in flight. In the cycle that starts at
-edge F+2, ``wrN_ready`` and ``rqN_ready`` are high (the write readies as the
-eligible banks allow) and a ``reg_req`` is taken.
+low, and F the first edge that samples it high again. The readies and
+``hdN_valid`` come from registers that take the first stage, so they are low
+from edge E+1. ``rdN_valid`` and ``reg_ack`` are low from edge E+2, and
+``reg_req`` is ignored from then on. All of them stay low until F+2. A
+transfer taken at edge E+1 (offered in the cycle that starts at edge E) is
+dropped with everything else in flight. In the cycle that starts at edge F+2,
+``wrN_ready`` and ``rqN_ready`` are high (the write readies as the eligible
+banks allow) and a ``reg_req`` is taken.
 
 No port takes a transfer while the logic behind it is in reset. Beats,
 handles and requests in flight when the reset reaches the logic are dropped:

@@ -585,10 +585,11 @@ module pb_top_tb;
   endfunction
 
   // rst_n reaches the logic two edges late. With E the first edge that
-  // samples it low and F the first that samples it high, the outputs are
-  // low in the cycles that start at E + 2 to F + 1, transfers of the
-  // cycles before E + 2 are dropped unseen, and the cycle that starts at
-  // F + 2 is the first one out of reset. in_reset covers edges E to F + 2.
+  // samples it low and F the first that samples it high, the readies and
+  // handle valids are low in the cycles that start at E + 1 to F + 1, the
+  // other outputs from E + 2, transfers of the cycles before are dropped
+  // unseen, and the cycle that starts at F + 2 is the first one out of
+  // reset. in_reset covers edges E to F + 2.
   always @(posedge clk) begin
     cycle++;
     cycle_now = cycle;
@@ -605,6 +606,11 @@ module pb_top_tb;
     end else if (in_reset) begin
       if (rst_n === 1'b1 && release_edge < 0)
         release_edge = cycle;
+      if (cycle == reset_edge + 2) begin
+        if (wr_ready !== 2'b00 || rq_ready !== 2'b00 || hd_valid !== 2'b00)
+          fail($sformatf("wr_ready %b rq_ready %b hd_valid %b after the first reset stage",
+                         wr_ready, rq_ready, hd_valid));
+      end
       if (cycle >= reset_edge + 3)
         check_outputs_low(release_edge < 0 ? "during rst_n" : "before the reset has left the logic");
       if (release_edge >= 0 && cycle == release_edge + 2)

@@ -134,7 +134,11 @@ module pb_handle_return #(
         end else if (bypass) begin
           head_entry <= push_handle[port];
         end
-        if (head_free) begin
+        // The offered handle goes with the first reset stage, like the
+        // readies, so none is offered while the banks free their rows.
+        if (!rst_n) begin
+          head_entry_valid <= 1'b0;
+        end else if (head_free) begin
           head_entry_valid <= refill | bypass;
         end
         if (store) begin

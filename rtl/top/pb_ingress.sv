@@ -68,7 +68,9 @@ module pb_ingress #(
   assign room      = owed_next + {4'd0, wr_ready} < 5'(QUEUE_DEPTH);
 
   // Ready register. With three eligible banks the ports take turns, port 0
-  // while turn is clear.
+  // while turn is clear. The ready falls with the first reset stage, a
+  // cycle before the rest of the port, so that no beat is taken into a
+  // port that is already in reset.
   logic turn;
 
   always_ff @(posedge clk) begin
@@ -79,7 +81,7 @@ module pb_ingress #(
     end else begin
       owed     <= owed_next;
       turn     <= turn ^ three_eligible;
-      wr_ready <= room & (four_eligible | (three_eligible & (turn == 1'(PORT))));
+      wr_ready <= rst_n & room & (four_eligible | (three_eligible & (turn == 1'(PORT))));
     end
   end
 

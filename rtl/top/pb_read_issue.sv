@@ -77,7 +77,7 @@ module pb_read_issue #(
       port0_valid <= 1'b0;
       port1_valid <= 1'b0;
     end else begin
-      port_ready  <= {2{~same_bank_pair}};
+      port_ready  <= {2{rst_n & ~same_bank_pair}};
       pair        <= same_bank_pair;
       port0_valid <= take0;
       if (!pair) begin
@@ -163,6 +163,8 @@ module pb_read_issue #(
     end
   end
 
+  // The readies fall with the first reset stage, one cycle ahead of the
+  // rest of the read issue, like the write readies.
   a_readies_equal: assert property (@(posedge clk) disable iff (!check_enable)
     port_ready[0] == port_ready[1]);
 
