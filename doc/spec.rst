@@ -215,7 +215,9 @@ A write of L slots (L = ``bw_len`` + 1) is placed in one cycle as follows.
 The free-row register holds the lowest-numbered free row, found a cycle
 earlier. It is loaded every cycle from the free rows as they stand at the
 start of the cycle, so in the cycle after a row is opened it may still name
-that row. Reset loads it with row 0. A new row keeps at least four free slots after its first fragment,
+that row. Reset loads it with row 0.
+
+A new row keeps at least four free slots after its first fragment,
 and every fragment fits in four, so two writes in a row never both open a
 row, and the one-cycle-old free row is always still free when it is used.
 
@@ -228,18 +230,19 @@ Reset clears every mask and invalidates every entry, so all 256 rows are free
 after it.
 
 The eligible flag drops while fewer than four rows are free. The flag and
-``bs_free_rows`` are loaded every cycle from the free rows at the start of the
-cycle, and reset sets the flag and a count of 256. Between a flag's update
-and the allocation of the last write steered on the old flag, at most six
-writes reach one bank, and at most every other one opens a row, so four rows
-of reserve are enough. The protocol model shows that this leaves no margin:
-the reserve covers the write of the last cycle with four free rows, one write
-while the flag register still shows the old value, and six more, of which at
-most four open a row. A seventh write, or a second cycle of flag delay, would
-need a fifth row, so any change to the steering pipeline must recount it.
-Rows must also number at least the open entries plus the reserve (256 is far
-above 4 + 4), or a drained bank whose rows are all held open would stay
-ineligible.
+``bs_free_rows`` are registers loaded with the free-row count that each cycle's
+operation leaves, and reset sets the flag and a count of 256. A write steered
+on a flag is allocated five cycles after the allocation that the flag
+reflects (one cycle in the bank's flag register, one in the top's snapshot,
+one for the ready, then cycles 1 and 2 of the write), so at most six writes
+reach a bank after its last eligible flag. Two successive writes never both
+open a row, so at most three of the six open one, and four rows of reserve
+leave one row to spare. The reserve would still hold with two more cycles of
+flag delay. The protocol model checks a staler flag, loaded from the count at
+the start of the cycle, with one write more in the window, and finds no row
+to spare there. Rows must also number at least the open entries plus the
+reserve (256 is far above 4 + 4), or a drained bank whose rows are all held
+open would stay ineligible.
 
 Top level
 ---------
