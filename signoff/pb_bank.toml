@@ -15,17 +15,17 @@ sdc = ["flow/pb_bank/pb_bank_func.sdc"]
 name = "shift"
 sdc = ["flow/pb_bank/pb_bank_shift.sdc"]
 
-# Bank port budgets, derived in the specification (Bank port budgets)
+# Bank port budgets, derived in the specification (Bank port budgets), as
+# shares of the period so that they hold in both modes
 [[timing.port]]
 name = ["bw_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_pct = [0, 60]
 
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+input_pct = [0, 70]
+output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
