@@ -112,14 +112,15 @@ check-constraints: gplace
 # bank on its placed DEF, the top on its synthesized netlist), the bank
 # through global placement with its floorplan and constraint checks, and
 # equivalence of the netlist placed there with the RTL.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-signoff ci-early ci-flow ci-eqcheck
 ci: ci-signoff ci-early ci-flow ci-eqcheck
 
 ci-signoff:
-	signoff run signoff/pb_bank.toml --only $(CI_SIGNOFF_CHECKS)
-	signoff run signoff/pb_top.toml --only $(CI_SIGNOFF_CHECKS)
+	signoff run signoff/pb_bank.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/pb_bank.ci
+	signoff run signoff/pb_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/pb_top.ci
 
 ci-early:
 	$(MAKE) LEVEL=pb_bank early
