@@ -27,7 +27,10 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(ope
 VT_TAGS := $(patsubst %VT,%,$(ASAP7_USE_VT))
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) $(ADDITIONAL_LEFS)
-kit_libs = $(foreach v,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(v)_$(1)_nldm_2*.lib*))) $(ADDITIONAL_LIBS)
+# A level whose macros have a view per corner names them in MACRO_LIBS_SS,
+# _TT and _FF; otherwise every corner takes ADDITIONAL_LIBS.
+kit_libs = $(foreach v,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(v)_$(1)_nldm_2*.lib*))) \
+  $(or $(MACRO_LIBS_$(1)),$(ADDITIONAL_LIBS))
 SLOW_LIBS := $(call kit_libs,SS)
 TYPICAL_LIBS := $(call kit_libs,TT)
 FAST_LIBS := $(call kit_libs,FF)
@@ -122,8 +125,11 @@ ci-signoff:
 	signoff run signoff/pb_bank.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/pb_bank.ci
 	signoff run signoff/pb_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/pb_top.ci
 
+# The top's synthesis reads the bank's timing views, so the bank is taken
+# to its abstract first (about two minutes).
 ci-early:
 	$(MAKE) LEVEL=pb_bank early
+	$(MAKE) LEVEL=pb_bank abstract
 	$(MAKE) LEVEL=pb_top synth
 	signoff run signoff/pb_top.toml --early build/pb_top/synth/pb_top.v
 
