@@ -16,6 +16,60 @@ sdc = ["flow/pb_top/pb_top_func.sdc"]
 name = "shift"
 sdc = ["flow/pb_top/pb_top_shift.sdc"]
 
+# Port budgets beyond the specification's functional ones. The shift mode
+# keeps the functional budgets in ns, since the neighbours' timing does not
+# scale with the scan clock. Scan ports take half the shift period, rst_n
+# half the functional one, and the sensor-side ports half a sensor cycle.
+[[timing.port]]
+name = ["wr0_*", "wr1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["rq0_*", "rq1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["rd0_*", "rd1_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["hd0_*", "hd1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["sens_rst_n", "scan_in[40]", "scan_out[40]"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.500]
+output_ns = [0.0, 2.500]
+
 [[macro]]
 name = "pb_bank"
 lef = "build/pb_bank/abstract/pb_bank.lef"
