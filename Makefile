@@ -42,7 +42,7 @@ include tools/flow.mk
 # Stage inputs
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc) $(POST_SYNTH_TCL)
 FLOORPLAN_INPUTS := flow/$(LEVEL)/config.mk $(FOOTPRINT_TCL) flow/common/pins.tcl $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
-GPLACE_INPUTS := $(POST_GLOBAL_PLACE_TCL) $(wildcard flow/common/scan_*.tcl flow/common/report_timing.tcl)
+GPLACE_INPUTS := $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(wildcard flow/common/scan_*.tcl flow/common/report_timing.tcl)
 PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
 CTS_INPUTS := $(POST_CTS_TCL)
 GRT_INPUTS := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
