@@ -100,10 +100,30 @@ foreach {name use} {VDD_SENSOR POWER VSS GROUND} {
   puts $lef "    END"
   puts $lef "  END $name"
 }
+# Obstructions
+# On the pin layer the body is closed only above the pins and between
+# them, so that a wire can reach a pin from the south on its own track.
+# An obstruction counts as wide metal, which wants 0.072 um of space.
+set pin_clearance 0.072
+set band [expr {$pin_length + $pin_clearance}]
 puts $lef "  OBS"
 foreach layer $blocked_layers {
   puts $lef "    LAYER $layer ;"
-  puts $lef "      RECT 0.000 0.000 [fmt $width] [fmt $height] ;"
+  if {$layer ne $pin_layer} {
+    puts $lef "      RECT 0.000 0.000 [fmt $width] [fmt $height] ;"
+    continue
+  }
+  puts $lef "      RECT 0.000 [fmt $band] [fmt $width] [fmt $height] ;"
+  set pin_xs {}
+  foreach {name direction x} $signal_pins {
+    lappend pin_xs $x
+  }
+  set gap_lx 0.0
+  foreach x [lsort -real $pin_xs] {
+    puts $lef "      RECT [fmt $gap_lx] 0.000 [fmt [expr {$x - $pin_width / 2.0 - $pin_clearance}]] [fmt $band] ;"
+    set gap_lx [expr {$x + $pin_width / 2.0 + $pin_clearance}]
+  }
+  puts $lef "      RECT [fmt $gap_lx] 0.000 [fmt $width] [fmt $band] ;"
 }
 puts $lef "  END"
 puts $lef "END pvt_sensor"

@@ -208,7 +208,29 @@ MACRO pvt_sensor
     LAYER M4 ;
       RECT 0.000 0.000 24.000 30.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 24.000 30.000 ;
+      RECT 0.000 0.312 24.000 30.000 ;
+      RECT 0.000 0.000 2.328 0.312 ;
+      RECT 2.496 0.000 3.288 0.312 ;
+      RECT 3.456 0.000 4.248 0.312 ;
+      RECT 4.416 0.000 5.208 0.312 ;
+      RECT 5.376 0.000 6.168 0.312 ;
+      RECT 6.336 0.000 7.128 0.312 ;
+      RECT 7.296 0.000 8.088 0.312 ;
+      RECT 8.256 0.000 9.048 0.312 ;
+      RECT 9.216 0.000 10.008 0.312 ;
+      RECT 10.176 0.000 10.968 0.312 ;
+      RECT 11.136 0.000 11.928 0.312 ;
+      RECT 12.096 0.000 12.888 0.312 ;
+      RECT 13.056 0.000 13.848 0.312 ;
+      RECT 14.016 0.000 14.808 0.312 ;
+      RECT 14.976 0.000 15.768 0.312 ;
+      RECT 15.936 0.000 16.728 0.312 ;
+      RECT 16.896 0.000 17.688 0.312 ;
+      RECT 17.856 0.000 18.648 0.312 ;
+      RECT 18.816 0.000 19.608 0.312 ;
+      RECT 19.776 0.000 20.568 0.312 ;
+      RECT 20.736 0.000 21.528 0.312 ;
+      RECT 21.696 0.000 24.000 0.312 ;
   END
 END pvt_sensor
 
