@@ -20,8 +20,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/pb_bank_slow.lib $(SE
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/pb_bank_fast.lib $(SENSOR_VIEWS)/pvt_sensor_fast.lib
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/pb_bank.lef $(SENSOR_VIEWS)/pvt_sensor.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/pb_bank_slow.lib $(SENSOR_VIEWS)/pvt_sensor_slow.lib
+export MACRO_LIBS_SS = $(ADDITIONAL_LIBS)
+export MACRO_LIBS_TT = $(BANK_VIEWS)/pb_bank_typ.lib $(SENSOR_VIEWS)/pvt_sensor_typ.lib
+export MACRO_LIBS_FF = $(BANK_VIEWS)/pb_bank_fast.lib $(SENSOR_VIEWS)/pvt_sensor_fast.lib
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pb_bank/results/6_final.gds
-export GDS_ALLOW_EMPTY = pvt_sensor
+# The sensor and the banks' SRAMs have abstracts without layout.
+export GDS_ALLOW_EMPTY = pvt_sensor|fakeram_.*
 
 # Synthesis
 # Each write tap and crossbar link stays a unit, so that no cell joins the
@@ -75,10 +79,15 @@ export SCAN_MAX_FLOPS = 1200
 export SCAN_NO_CHAIN_END = *u_sync.sync_first*
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R A Y
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_detail_place.tcl
 
 # Placement
+# The strip's cells fill about a sixth of it. At a density of 0.20 they,
+# and the long wires between them, spread over its height; at 0.40 the
+# buses crowded the rows under the bank pins and global routing detoured
+# them.
 export PLACE_DENSITY = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -87,8 +96,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
+# Global routes foretell the wires of the strip's long nets poorly, so
+# setup and hold are repaired once more on the extracted routes.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/post_route.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Final report, with the drop of both supplies
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL_DIR)/final_report.tcl

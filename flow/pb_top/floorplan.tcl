@@ -152,23 +152,30 @@ foreach name {M1 M2 M3 M4} {
   add_obstruction [$tech findLayer $name] $keepout_lx $keepout_ly $keepout_ux $keepout_uy
 }
 
+# The M5 corridors run from the halo's south edge past the ends of the
+# pins, and each leaves 0.072 um beside a wire on the pin's track, because
+# a blockage counts as wide metal.
 set pin_layer [$tech findLayer M5]
-add_obstruction $pin_layer $keepout_lx $sensor_ly $keepout_ux $keepout_uy
-set corridor [expr {[ord::dbu_to_microns [$pin_layer getPitch]] / 2.0 + 0.012}]
 set pin_centres {}
+set pin_top $sensor_ly
 foreach iterm [$sensor getITerms] {
   if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
     continue
   }
   set box [$iterm getBBox]
   lappend pin_centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_top [expr {max($pin_top, [ord::dbu_to_microns [$box yMax]])}]
 }
+set wide_spacing 0.072
+set corridor [expr {[ord::dbu_to_microns [$pin_layer getWidth]] / 2.0 + $wide_spacing}]
+set corridor_uy [expr {$pin_top + $wide_spacing}]
+add_obstruction $pin_layer $keepout_lx $corridor_uy $keepout_ux $keepout_uy
 set gap_lx $keepout_lx
 foreach centre [lsort -real $pin_centres] {
-  add_obstruction $pin_layer $gap_lx $keepout_ly [expr {$centre - $corridor}] $sensor_ly
+  add_obstruction $pin_layer $gap_lx $keepout_ly [expr {$centre - $corridor}] $corridor_uy
   set gap_lx [expr {$centre + $corridor}]
 }
-add_obstruction $pin_layer $gap_lx $keepout_ly $keepout_ux $sensor_ly
+add_obstruction $pin_layer $gap_lx $keepout_ly $keepout_ux $corridor_uy
 
 set ring_layer [$tech findLayer M6]
 add_obstruction $ring_layer $keepout_lx $keepout_ly $keepout_ux $sensor_ly
