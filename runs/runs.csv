@@ -11,3 +11,12 @@ r09,pb_bank,checks,broken inputs,,,,,,,,r09_checks_on_broken_inputs.rst
 r10,pb_bank,grt,functional mode (inputs at least 50 ps),-0.003,-0.003,0.020,,,,,r10_hold_buffers.rst
 r11,pb_bank,grt,functional mode (HB cells free),-0.046,-0.079,0.001,,,,,r10_hold_buffers.rst
 r12,pb_bank,abstract,functional mode (hold margin 10 ps),-0.020,-0.152,0.0004,,0,,,r10_hold_buffers.rst
+t06,pb_top,grt,flow constraints (global routes),-0.123,-31.537,-0.018,5,,,,pb_top_t06_kept_links.rst
+t07,pb_top,place,flow constraints (ideal clocks),-2.088,-927.590,,,,,,pb_top_t06_kept_links.rst
+t08,pb_top,grt,flow constraints (global routes),-0.136,-47.427,-0.011,4361,,,,pb_top_t06_kept_links.rst
+t09,pb_top,grt,flow constraints (global routes),-0.015,-0.079,-0.016,2321,,,,pb_top_t06_kept_links.rst
+t10,pb_top,route,flow constraints (global routes),0.002,0.000,-0.027,1833,94,8259,69617,pb_top_t06_kept_links.rst
+t11,pb_top,route,flow constraints (extracted),0.016,0.000,-0.020,1871,0,7797,63316,pb_top_t06_kept_links.rst
+t12,pb_top,finish,functional mode (extracted),0.009,0.000,-0.008,1871,0,,,pb_top_t06_kept_links.rst
+t13,pb_top,finish,functional mode (extracted),0.012,0.000,-0.009,1871,0,8238,68406,pb_top_t06_kept_links.rst
+t14,pb_top,finish,functional mode (extracted),0.001,0.000,0.003,2250,0,8311,68814,pb_top_t06_kept_links.rst
