@@ -28,8 +28,10 @@ VT_TAGS := $(patsubst %VT,%,$(ASAP7_USE_VT))
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 # A level whose macros have a view per corner names them in MACRO_LIBS_SS,
-# _TT and _FF; otherwise every corner takes ADDITIONAL_LIBS.
-kit_libs = $(foreach v,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(v)_$(1)_nldm_2*.lib*))) \
+# _TT and _FF; otherwise every corner takes ADDITIONAL_LIBS. The kit holds
+# a second, later SIMPLE library at FF (250407), which the flow's lists
+# leave out; read after the first, it would give its delays to the checks.
+kit_libs = $(foreach v,$(ASAP7_USE_VT),$(filter-out %_250407.lib.gz,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(v)_$(1)_nldm_2*.lib*)))) \
   $(or $(MACRO_LIBS_$(1)),$(ADDITIONAL_LIBS))
 SLOW_LIBS := $(call kit_libs,SS)
 TYPICAL_LIBS := $(call kit_libs,TT)
@@ -57,7 +59,7 @@ STAGES := synth floorplan gplace place cts grt route finish abstract
 # stamp named by a key: a hash of the previous stage's key, the settings,
 # and each input's name and content. A missing input gives a key of its
 # own, so its stage runs and fails on it.
-hash = $(shell { echo '$(1) $(NUM_CORES) $(FLOW_SETTINGS)'; for f in $(2); do echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; } | sha256sum | cut -c1-16)
+hash = $(shell { echo '$(1) $(NUM_CORES) $(FLOW_SETTINGS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)'; for f in $(2); do echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; } | sha256sum | cut -c1-16)
 
 KEY_synth := $(call hash,$(SYNTH_KEEP_MODULES),$(SYNTH_INPUTS))
 KEY_floorplan := $(call hash,$(KEY_synth),$(FLOORPLAN_INPUTS))
