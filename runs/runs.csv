@@ -20,3 +20,4 @@ t11,pb_top,route,flow constraints (extracted),0.016,0.000,-0.020,1871,0,7797,633
 t12,pb_top,finish,functional mode (extracted),0.009,0.000,-0.008,1871,0,,,pb_top_t06_kept_links.rst
 t13,pb_top,finish,functional mode (extracted),0.012,0.000,-0.009,1871,0,8238,68406,pb_top_t06_kept_links.rst
 t14,pb_top,finish,functional mode (extracted),0.001,0.000,0.003,2250,0,8311,68814,pb_top_t06_kept_links.rst
+r13,pb_bank,abstract,functional and shift modes,0.022,0.000,-0.004,3290,0,3416,23673,r13_routed_repair.rst
