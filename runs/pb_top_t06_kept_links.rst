@@ -225,6 +225,14 @@ picoseconds::
 
 Its sdc check then still missed port budgets for the shift mode, the resets
 and the scan ports, which the sign-off configuration has since been given.
+The same checks on t14 pass but for one, whose misses are all on that
+count::
+
+   PASS  electrical, clocks, constrained, exceptions, sdc
+   FAIL  slack        fail setup/func/SS: -0.006285 ns (at least 0), hd1_ready to
+                      u_handle_return.g_queue[1].stored[3]$_DFF_P_/D; 6 of 18238 endpoints miss,
+                      by 0.01426 ns in all
+   figures: setup_slack_ns=-0.006285 hold_slack_ns=0.001799
 
 Both of t14's worst paths, setup and hold, are the handle queue's fill
 count::
@@ -252,7 +260,8 @@ hold margin.
 Not run or not checked
 ----------------------
 
-Sign-off's DRC, LVS, antenna, static IR drop with the bump sources, power,
+Of sign-off, only slack, electrical, clocks, sdc, constrained and
+exceptions were run. Its DRC, LVS, antenna, static IR drop with the bump sources, power,
 the scan shift simulation and flat timing through the banks were not run.
 t06 to t13 used the bank's abstract from before its last rebuild, with a
 typical view written by hand from the same layout, and t14 the rebuilt
