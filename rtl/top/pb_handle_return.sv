@@ -110,16 +110,44 @@ module pb_handle_return #(
     logic [3:0] read_pointer;
     logic [3:0] stored;
     logic       pop;
-    logic       head_free;
     logic       refill;
-    logic       bypass;
     logic       store;
 
-    assign pop       = head_entry_valid & handle_ready[port];
-    assign head_free = ~head_entry_valid | pop;
-    assign refill    = head_free & (stored != 4'd0);
-    assign bypass    = head_free & (stored == 4'd0) & push[port];
-    assign store     = push[port] & ~bypass;
+    // Next state for a held head (index 0) and for a taken one (index 1),
+    // both from registered state. hd_ready arrives late from outside and
+    // at the east end of the strip, so it only picks between the two.
+    logic [1:0]          free_if;
+    logic [1:0]          refill_if;
+    logic [1:0]          bypass_if;
+    logic [1:0]          store_if;
+    logic [1:0][3:0]     stored_if;
+    logic [1:0][3:0]     write_pointer_if;
+    logic [1:0][3:0]     read_pointer_if;
+    handle_t [1:0]       head_entry_if;
+    logic [1:0]          head_valid_if;
+    logic [3:0]          write_pointer_step;
+    logic [3:0]          read_pointer_step;
+
+    assign write_pointer_step = (write_pointer == 4'(QUEUE_DEPTH - 2)) ? 4'd0 : write_pointer + 4'd1;
+    assign read_pointer_step  = (read_pointer == 4'(QUEUE_DEPTH - 2)) ? 4'd0 : read_pointer + 4'd1;
+
+    always_comb begin
+      for (int taken = 0; taken < 2; taken++) begin
+        free_if[taken]          = ~head_entry_valid | (taken == 1);
+        refill_if[taken]        = free_if[taken] & (stored != 4'd0);
+        bypass_if[taken]        = free_if[taken] & (stored == 4'd0) & push[port];
+        store_if[taken]         = push[port] & ~bypass_if[taken];
+        stored_if[taken]        = stored + {3'd0, store_if[taken]} - {3'd0, refill_if[taken]};
+        write_pointer_if[taken] = store_if[taken] ? write_pointer_step : write_pointer;
+        read_pointer_if[taken]  = refill_if[taken] ? read_pointer_step : read_pointer;
+        head_entry_if[taken]    = refill_if[taken] ? next_entry : (bypass_if[taken] ? push_handle[port] : head_entry);
+        head_valid_if[taken]    = free_if[taken] ? (refill_if[taken] | bypass_if[taken]) : head_entry_valid;
+      end
+    end
+
+    assign pop    = head_entry_valid & handle_ready[port];
+    assign refill = pop ? refill_if[1] : refill_if[0];
+    assign store  = pop ? store_if[1] : store_if[0];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -129,25 +157,17 @@ module pb_handle_return #(
         read_pointer     <= 4'd0;
         stored           <= 4'd0;
       end else begin
-        if (refill) begin
-          head_entry <= next_entry;
-        end else if (bypass) begin
-          head_entry <= push_handle[port];
-        end
+        head_entry    <= pop ? head_entry_if[1] : head_entry_if[0];
+        write_pointer <= pop ? write_pointer_if[1] : write_pointer_if[0];
+        read_pointer  <= pop ? read_pointer_if[1] : read_pointer_if[0];
+        stored        <= pop ? stored_if[1] : stored_if[0];
         // The offered handle goes with the first reset stage, like the
         // readies, so none is offered while the banks free their rows.
         if (!rst_n) begin
           head_entry_valid <= 1'b0;
-        end else if (head_free) begin
-          head_entry_valid <= refill | bypass;
+        end else begin
+          head_entry_valid <= pop ? head_valid_if[1] : head_valid_if[0];
         end
-        if (store) begin
-          write_pointer <= (write_pointer == 4'(QUEUE_DEPTH - 2)) ? 4'd0 : write_pointer + 4'd1;
-        end
-        if (refill) begin
-          read_pointer <= (read_pointer == 4'(QUEUE_DEPTH - 2)) ? 4'd0 : read_pointer + 4'd1;
-        end
-        stored <= stored + {3'd0, store} - {3'd0, refill};
       end
     end
 
