@@ -141,6 +141,18 @@ ci-flow:
 ci-eqcheck:
 	$(MAKE) LEVEL=pb_bank equivalence
 
+# Sign-off of both levels from RTL to GDS, the bank first, since the top
+# takes its views and its report. signoff exits 0 on an open verdict, so
+# the project's own floorplan checks of both levels run after it.
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=pb_bank abstract
+	signoff run signoff/pb_bank.toml --out build/signoff/pb_bank
+	$(MAKE) LEVEL=pb_top finish
+	signoff run signoff/pb_top.toml --out build/signoff/pb_top
+	$(MAKE) LEVEL=pb_bank check-floorplan
+	$(MAKE) LEVEL=pb_top check-floorplan
+
 # Early sign-off of the placed level
 .PHONY: early
 early: gplace
