@@ -105,6 +105,22 @@ reason = "the held codes change only on the sensor edge that toggles the flag, a
 [routing]
 top_supply_layer = "M9"
 
+# Reserved and write-only bits
+[[allow]]
+what = "constant_output"
+names = ["hd0_handle[16]", "hd0_handle[17]", "hd0_handle[18]", "hd0_handle[19]", "hd0_handle[20]", "hd0_handle[21]", "hd0_handle[22]", "hd0_handle[23]", "hd0_handle[24]", "hd0_handle[25]", "hd0_handle[26]", "hd0_handle[27]", "hd0_handle[28]", "hd0_handle[29]", "hd0_handle[30]", "hd0_handle[31]", "hd1_handle[16]", "hd1_handle[17]", "hd1_handle[18]", "hd1_handle[19]", "hd1_handle[20]", "hd1_handle[21]", "hd1_handle[22]", "hd1_handle[23]", "hd1_handle[24]", "hd1_handle[25]", "hd1_handle[26]", "hd1_handle[27]", "hd1_handle[28]", "hd1_handle[29]", "hd1_handle[30]", "hd1_handle[31]"]
+reason = "handle bits 31:16 are reserved and returned as zero, as the interface's handle format states"
+
+[[allow]]
+what = "unread_input"
+names = ["rq0_handle[16]", "rq0_handle[17]", "rq0_handle[18]", "rq0_handle[19]", "rq0_handle[20]", "rq0_handle[21]", "rq0_handle[22]", "rq0_handle[23]", "rq0_handle[24]", "rq0_handle[25]", "rq0_handle[26]", "rq0_handle[27]", "rq0_handle[28]", "rq0_handle[29]", "rq0_handle[30]", "rq0_handle[31]", "rq1_handle[16]", "rq1_handle[17]", "rq1_handle[18]", "rq1_handle[19]", "rq1_handle[20]", "rq1_handle[21]", "rq1_handle[22]", "rq1_handle[23]", "rq1_handle[24]", "rq1_handle[25]", "rq1_handle[26]", "rq1_handle[27]", "rq1_handle[28]", "rq1_handle[29]", "rq1_handle[30]", "rq1_handle[31]"]
+reason = "request handle bits 31:16 are reserved and ignored, as the interface's handle format states"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "every writable register is a counter that a write clears whatever the data, so no register takes write data"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
