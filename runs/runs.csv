@@ -21,3 +21,6 @@ t12,pb_top,finish,functional mode (extracted),0.009,0.000,-0.008,1871,0,,,pb_top
 t13,pb_top,finish,functional mode (extracted),0.012,0.000,-0.009,1871,0,8238,68406,pb_top_t06_kept_links.rst
 t14,pb_top,finish,functional mode (extracted),0.001,0.000,0.003,2250,0,8311,68814,pb_top_t06_kept_links.rst
 r13,pb_bank,abstract,functional and shift modes,0.022,0.000,-0.004,3290,0,3416,23673,r13_routed_repair.rst
+t15,pb_top,finish,functional mode (flow extraction),-0.007,-0.007,,,0,,,s01_signoff.rst
+s01,pb_bank,signoff,sign-off (all modes and corners),0.034,0.000,-0.002,,0,3416,,s01_signoff.rst
+s01,pb_top,signoff,sign-off (all modes and corners),met,0.000,met,,,,,s01_signoff.rst
