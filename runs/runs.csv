@@ -23,4 +23,4 @@ t14,pb_top,finish,functional mode (extracted),0.001,0.000,0.003,2250,0,8311,6881
 r13,pb_bank,abstract,functional and shift modes,0.022,0.000,-0.004,3290,0,3416,23673,r13_routed_repair.rst
 t15,pb_top,finish,functional mode (flow extraction),-0.007,-0.007,,,0,,,s01_signoff.rst
 s01,pb_bank,signoff,sign-off (all modes and corners),0.034,0.000,-0.002,,0,3416,,s01_signoff.rst
-s01,pb_top,signoff,sign-off (all modes and corners),met,0.000,met,,,,,s01_signoff.rst
+s01,pb_top,signoff,sign-off (all modes and corners),0.005,0.000,0.014,,0,9019,78122,s01_signoff.rst

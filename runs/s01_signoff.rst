@@ -47,8 +47,10 @@ to 4 endpoints and 2.2 ps, where it stops at its round limit.
 Top
 ---
 
-Slack, clocks, electrical, gate-level simulation, equivalence, crossings,
-LVS and routing pass at the top. Setup, which t14 missed by 6.3 ps on
+Slack (setup +5.3 ps, hold +14.3 ps), clocks, electrical, gate-level
+simulation, equivalence, crossings, power (608 mW on the workload), DRC,
+LVS and routing pass at the top, in 41 minutes on ten threads, most of it
+DRC. Setup, which t14 missed by 6.3 ps on
 ``hd_ready`` into the handle queue counts, passes after the RTL change that
 computes the queue's next state for both values of ``hd_ready``. The static
 drop on ``VDD`` misses its 1.5% share::
@@ -68,4 +70,6 @@ Not run or not checked
 
 Flat timing across both levels, the scan shift simulation through every
 chain, and the clock-slew script of the project were not run. The ``levels``
-check of the top follows the bank's verdict, which is open.
+check of the top follows the bank's verdict, which is open; the bank was
+signed off again after the handle queue change, because its bench includes
+the top's RTL.
