@@ -153,6 +153,11 @@ signoff:
 	$(MAKE) LEVEL=pb_bank check-floorplan
 	$(MAKE) LEVEL=pb_top check-floorplan
 
+# Protocol models of the bank, outside CI (about four minutes)
+.PHONY: model
+model:
+	$(MAKE) -C model
+
 # Early sign-off of the placed level
 .PHONY: early
 early: gplace
