@@ -1,6 +1,12 @@
 # Bank partition, constraints of the layout flow (times in ps, loads in fF)
 
-set ::flow_port_share 0.80
+# The placer gets tighter port budgets, so that it keeps the port registers
+# beside their pins. Routed repair sets the sign-off share before reading
+# this file, since hold buffers on the port inputs were refused there for
+# setup slack that only the tighter budgets lacked.
+if {![info exists ::flow_port_share]} {
+  set ::flow_port_share 0.80
+}
 source [file join [file dirname [info script]] pb_bank_func.sdc]
 
 # The flow times scan_en as a port, so that the shift paths get hold

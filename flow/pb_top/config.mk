@@ -26,6 +26,8 @@ export MACRO_LIBS_FF = $(BANK_VIEWS)/pb_bank_fast.lib $(SENSOR_VIEWS)/pvt_sensor
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pb_bank/results/6_final.gds
 # The sensor and the banks' SRAMs have abstracts without layout.
 export GDS_ALLOW_EMPTY = pvt_sensor|fakeram_.*
+# A new bank run or sensor view starts the top again from synthesis.
+LEVEL_VIEWS = $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF) $(ADDITIONAL_GDS)
 
 # Synthesis
 # Each write tap and crossbar link stays a unit, so that no cell joins the
@@ -98,7 +100,8 @@ export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
 # Global routes foretell the wires of the strip's long nets poorly, so
 # setup and hold are repaired once more on the extracted routes.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_detail_route.tcl
+export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/post_route.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
