@@ -19,6 +19,7 @@ SYNTH_DIR := $(BUILD)/synth
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include flow/$(LEVEL)/config.mk
+include flow/$(LEVEL)/targets.mk
 
 DESIGN_JSON := designs/$(LEVEL).json
 RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -99,7 +100,7 @@ $(eval $(call stage_rule,abstract,finish))
 # Checks of a placed level
 CHECK_DEF ?= $(RESULTS)/3_3_place_gp.def
 
-.PHONY: check-floorplan check-constraints
+.PHONY: check-floorplan check-constraints check-targets
 check-floorplan: gplace
 	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(REPORTS)/check_floorplan.log 2>&1 || { grep -v '^\[' $(REPORTS)/check_floorplan.log | tail -30; exit 1; }
@@ -112,6 +113,19 @@ check-constraints: gplace
 	    > $$log 2>&1 || { grep -v '^\[' $$log | tail -30; exit 1; }; \
 	  grep '^check_constraints' $$log; \
 	done
+
+# Targets of the routed level that sign-off does not judge. The bank's run
+# leaves its figures for the top's, which counts every bank instance flat.
+TARGET_DEF ?= $(RESULTS)/6_final.def
+TARGET_FIGURES := build/pb_bank/reports/targets.figures
+
+check-targets:
+	@test -f $(TARGET_DEF) || { echo "check-targets: no layout $(TARGET_DEF)"; exit 1; }
+	TARGET_DEF=$(TARGET_DEF) CORE_AREA='$(CORE_AREA)' \
+	  $(if $(filter pb_bank,$(LEVEL)),TARGET_FIGURES=$(TARGET_FIGURES),TARGET_BANK_FIGURES=$(TARGET_FIGURES)) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl \
+	  > $(REPORTS)/check_targets.log 2>&1 || { grep -v '^\[' $(REPORTS)/check_targets.log | tail -30; exit 1; }
+	@grep -v '^\[' $(REPORTS)/check_targets.log
 
 # CI: sign-off's own checks of both levels and their early checks (the
 # bank on its placed DEF, the top on its synthesized netlist), the bank

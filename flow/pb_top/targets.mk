@@ -1,0 +1,7 @@
+# Targets of the routed top, counted flat with every bank: utilization of
+# about 53% of the core, SLVT share, channels and the sensor's keep-out
+export TARGET_MIN_UTILIZATION = 0.50
+export TARGET_MAX_UTILIZATION = 0.56
+export TARGET_MAX_SLVT_SHARE = 0.28
+export TARGET_MAX_CHANNEL = 12.0
+export TARGET_SENSOR_HALO = 5.0
