@@ -31,8 +31,17 @@ if {[catch {
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+
+# The level's core as its settings give it. The top cuts its rows under the
+# banks and the sensor, and the database then reads a smaller core.
+set core_box [$block getCoreArea]
+set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+if {[setting CORE_AREA] ne ""} {
+    set core [lmap value [setting CORE_AREA] { expr {round($value * $dbu)} }]
+}
+lassign $core core_lx core_ly core_ux core_uy
 set die [$block getDieArea]
+
 proc um {value} {
     format %.3f [expr {$value / double($::dbu)}]
 }
@@ -50,7 +59,7 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
+set utilization [expr {$area / (double($core_ux - $core_lx) * ($core_uy - $core_ly))}]
 puts [format "utilization %.3f (limit %s)" $utilization [setting CHECK_MAX_UTILIZATION 1]]
 if {$utilization > [setting CHECK_MAX_UTILIZATION 1]} {
     fail "utilization [format %.3f $utilization] is over [setting CHECK_MAX_UTILIZATION]"
@@ -80,7 +89,7 @@ foreach macro $macros {
     if {![$macro isFixed]} {
         fail "$name is not fixed"
     }
-    if {[$bbox xMin] < [$core xMin] || [$bbox yMin] < [$core yMin] || [$bbox xMax] > [$core xMax] || [$bbox yMax] > [$core yMax]} {
+    if {[$bbox xMin] < $core_lx || [$bbox yMin] < $core_ly || [$bbox xMax] > $core_ux || [$bbox yMax] > $core_uy} {
         fail "$name leaves the core"
     }
     if {[$bbox xMin] % $grid || [$bbox yMin] % $grid} {
@@ -118,7 +127,8 @@ if {$unconnected > 10} {
 }
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
-        if {[catch {check_power_grid -floorplanning -net [$net getName]} message]} {
+        set terminals [expr {[setting CHECK_GRID_TERMINALS 1] ? {} : {-dont_require_terminals}}]
+        if {[catch {check_power_grid -floorplanning {*}$terminals -net [$net getName]} message]} {
             fail "supply net [$net getName]: $message"
         }
     }
@@ -316,8 +326,10 @@ proc wire_top_level {wire} {
     return $level
 }
 
-# Routing layers: pins, supply straps and signal wires at or below the top layer
+# Routing layers: pins and signal wires at or below the top routing layer,
+# supply straps at or below the top supply layer
 set top_layer [$tech findLayer [setting MAX_ROUTING_LAYER]]
+set supply_layer [$tech findLayer [setting CHECK_MAX_SUPPLY_LAYER [setting MAX_ROUTING_LAYER]]]
 if {$top_layer eq "NULL"} {
     fail "no routing layer [setting MAX_ROUTING_LAYER]"
 } else {
@@ -335,7 +347,7 @@ if {$top_layer eq "NULL"} {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 set layer [$box getTechLayer]
-                if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > [$supply_layer getRoutingLevel]} {
                     fail "supply net [$net getName] has a strap on [$layer getName]"
                     break
                 }

@@ -5,3 +5,8 @@ export TARGET_MAX_UTILIZATION = 0.56
 export TARGET_MAX_SLVT_SHARE = 0.28
 export TARGET_MAX_CHANNEL = 12.0
 export TARGET_SENSOR_HALO = 5.0
+
+# The top's grid reaches M9, and its supplies come from bumps, which only
+# sign-off's table places
+export CHECK_MAX_SUPPLY_LAYER = M9
+export CHECK_GRID_TERMINALS = 0
