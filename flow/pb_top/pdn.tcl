@@ -37,14 +37,36 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Banks, whose own grid ends in M6 straps
-define_pdn_grid -name banks -macro -cells pb_bank -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+# Over the banks the M7 straps are twice as dense as the core's, so that a
+# bank's current runs at most 2.7 um along its M6 straps to a via. With the
+# core's pitch the bank straps took about half of the top's drop (1.505%
+# at bank 0). A macro grid replaces the core's M7 over its bank, and the
+# banks stand on other phases of the pitch, so each bank has a grid of its
+# own, in line with the core's straps.
+set m7_pitch 5.4
+set m7_offset 1.0
+set core [$block getCoreArea]
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pb_bank"} {
+    continue
+  }
+  set grid bank_[incr banks]
+  set bank_box [$inst getBBox]
+  set bank_offset [expr {fmod([ord::dbu_to_microns [$core xMin]] + $m7_offset \
+    - [ord::dbu_to_microns [$bank_box xMin]] + 1000 * $m7_pitch, $m7_pitch)}]
+  regsub -all {[][\\.*+?(){}|^$]} [$inst getName] {\\&} pattern
+  define_pdn_grid -name $grid -macro -instances [list "^$pattern\$"] -voltage_domains CORE -halo {2 2 2 2}
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch \
+    -offset [format %.3f $bank_offset] -nets {VDD VSS}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
+}
 
 # Sensor
 # VDD_SENSOR takes the places of VDD in the mesh over the keep-out, and the
 # sensor's VSS straps line up with those of the core, so that the join
 # after the grid is a straight extension.
-set core [$block getCoreArea]
 set sensor_box [$sensor getBBox]
 set sensor_x_offset [expr {fmod([ord::dbu_to_microns [$core xMin]] + $mesh_offset \
   - [ord::dbu_to_microns [$sensor_box xMin]] + 1000 * $mesh_pitch, $mesh_pitch)}]
