@@ -337,27 +337,48 @@ Floorplan
 Top
 ~~~
 
-The die is 694.98 by 347.49 um (2.00:1), with a core of 692.82 by 345.33 um.
-The eight banks (80 by 260 um each) stand in a row along the north edge of the
-core, banks 0 to 3 west and 4 to 7 east of a sensor column of 40.24 um, with
-channels of 2.08 um between neighbouring banks. The bank origins lie on a
-0.144 um step, so that the banks' M3 and M5 pins meet the top's tracks. The
-strip below the bank row is 85.33 um tall and holds all top logic but the
-sensor interface.
+The die is 706.968 by 361.53 um (1.96:1), with a core of 704.808 by
+359.37 um. The eight banks (80 by 260 um each) stand in a row along the north
+edge of the core, banks 0 to 3 west and 4 to 7 east of a sensor column of
+52.19 um, with channels of 2.08 um between neighbouring banks. The bank
+origins lie on a 0.144 um step, so that the banks' M3 and M5 pins meet the
+top's tracks. The strip below the bank row is 99.37 um tall and holds all
+top logic but the sensor interface.
 
 The sensor (24 by 30 um) sits at the north end of the column. Its keep-out,
-the sensor and its 5 um halo, is 34 by 40 um at (330.52, 306.41) to (364.52,
-346.41). It holds no cells (a placement blockage) and no signal wires but the
-sensor's own (routing blockages on M1 to M7 over the halo ring, leaving a gap
-to the south-edge pins). The column below the keep-out holds a 30 um band for
-the sensor interface, and the rest of it is blocked, because the placer
-otherwise filled it with crossbar cells whose wires could leave it only over
-the banks.
+the sensor and its 5 um halo, is 34 by 40 um at (336.472, 320.45) to
+(370.472, 360.45). It holds no cells (a placement blockage) and no signal
+wires but the sensor's own (routing blockages on M1 to M7 over the halo ring,
+leaving a gap to the south-edge pins). The column below the keep-out holds a
+30 um band for the sensor interface, and the rest of it is blocked, because
+the placer otherwise filled it with crossbar cells whose wires could leave it
+only over the banks.
 
-The size follows from the area. The 72 SRAMs take 95,504.6 um2 (64 of
-16.72 by 84 um and 8 of 16.72 by 42 um), and the sensor 720 um2. The bank row
-is 8 x 80 + 6 x 2.08 + 40.24 = 692.7 um wide, so a 2:1 die is about 347 um
-tall, and the strip takes the 85 um that the 260 um banks leave.
+The size follows from the area at the specification's 53%. The first routed
+layouts of both levels (bank run r14, top run t15 at a 692.82 by 345.33 um
+core) hold 134,190 um2 flat, counting every bank instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+   * - 72 SRAMs (64 of 16.72 x 84 um, 8 of 16.72 x 42 um)
+     - 95,504.6
+   * - sensor
+     - 720.0
+   * - bank cells and taps, 8 x 3,599.6
+     - 28,796.8
+   * - top cells and taps
+     - 9,167.4
+   * - total
+     - 134,188.8
+
+At 53% that asks for a core of 253,190 um2. The bank row fixes the width at
+about 705 um (8 x 80 + 6 x 2.08 + a sensor column of about 52 um), so the
+core is 359.37 um tall (1,331 rows), and the strip takes the 99.37 um that the
+260 um banks leave. The routed layout of that outline holds 52.9% (top run
+t17, ``make check-targets``).
 
 South-edge pins follow the neighbour's order, west to east: ``wr0_``,
 ``rd0_``, ``wr1_``, ``rd1_``, ``hd0_``, ``hd1_``, ``rq0_``, ``rq1_``, each bus

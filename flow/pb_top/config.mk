@@ -41,11 +41,13 @@ export LEVEL_SDC = $(FLOW_LEVEL_DIR)/pb_top_flow.sdc
 export MODE_SDC_FILES = $(FLOW_LEVEL_DIR)/pb_top_func.sdc $(FLOW_LEVEL_DIR)/pb_top_shift.sdc
 
 # Floorplan
-# Eight 80 um banks, six 2.03 um channels and a sensor column of about
-# 40 um give the core width, and a 2:1 die gives the strip below the
-# 260 um bank row (see the specification, section Top floorplan).
-export DIE_AREA = 0 0 694.98 347.49
-export CORE_AREA = 1.08 1.08 693.90 346.41
+# The core holds the cells and macros of both levels at 53%: 134,190 um2
+# in runs r14 and t15, so 253,190 um2 at about 2:1. Eight 80 um banks and
+# six 2 um channels leave a sensor column of about 52 um, and the strip
+# below the 260 um bank row takes the rest of the height (see the
+# specification, section Top floorplan).
+export DIE_AREA = 0 0 706.968 361.53
+export CORE_AREA = 1.08 1.08 705.888 360.45
 export FOOTPRINT_TCL = $(FLOW_LEVEL_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(FLOW_COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
@@ -103,7 +105,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_detail_route.tcl
 export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/post_route.tcl
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# The banks' timing views read the write paths into the far banks about
+# 7 ps better than flat timing with the banks' own parasitics, so setup is
+# repaired with 15 ps in hand.
+export SETUP_SLACK_MARGIN = 15
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
@@ -114,6 +119,6 @@ export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SENSOR $(VOLTAGE)
 # Floorplan and scan targets of the checks
 export CHECK_MACRO_ORIENTATIONS = R0
 # The sensor's 5 um halo where the floorplan places it: south, north, west
-# and east of the sensor (335.52 311.41 359.52 341.41)
-export CHECK_KEEPOUTS = {330.520 306.410 364.520 311.410} {330.520 341.410 364.520 346.410} \
-  {330.520 311.410 335.520 341.410} {359.520 311.410 364.520 341.410}
+# and east of the sensor (341.472 325.45 365.472 355.45)
+export CHECK_KEEPOUTS = {336.472 320.450 370.472 325.450} {336.472 355.450 370.472 360.450} \
+  {336.472 325.450 341.472 355.450} {365.472 325.450 370.472 355.450}

@@ -19,11 +19,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SENSOR
 # pad covers straps of its own net wherever it stands.
 set mesh_pitch 8.0
 set mesh_offset 1.0
+
+# The strip's top rows draw their current down the thin M5 straps to the
+# nearest M6 pair, and the pair that would run under the bank row's south
+# edge falls in the banks' halo. The M6 straps are therefore laid so that
+# one pair runs just below that halo (0.5 um clear of it). Placed on the
+# plain 10.8 um lattice, the top rows were 9 um from M6, and the strip's
+# drop reached 1.66% there with the top share at 1.5%.
+set core [$block getCoreArea]
+set bank_row_y ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pb_bank"} {
+    set y [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    if {$bank_row_y eq "" || $y < $bank_row_y} {
+      set bank_row_y $y
+    }
+  }
+}
+set bank_halo 2.0
+set m6_pair [expr {0.288 + 0.096 + 0.288}]
+set m6_offset [expr {fmod($bank_row_y - $bank_halo - 0.5 - $m6_pair - [ord::dbu_to_microns [$core yMin]], 10.8)}]
+set m6_offset [expr {round($m6_offset * 1000) / 1000.0}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
@@ -45,7 +66,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # own, in line with the core's straps.
 set m7_pitch 5.4
 set m7_offset 1.0
-set core [$block getCoreArea]
 set banks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pb_bank"} {
@@ -56,7 +76,8 @@ foreach inst [$block getInsts] {
   set bank_offset [expr {fmod([ord::dbu_to_microns [$core xMin]] + $m7_offset \
     - [ord::dbu_to_microns [$bank_box xMin]] + 1000 * $m7_pitch, $m7_pitch)}]
   regsub -all {[][\\.*+?(){}|^$]} [$inst getName] {\\&} pattern
-  define_pdn_grid -name $grid -macro -instances [list "^$pattern\$"] -voltage_domains CORE -halo {2 2 2 2}
+  define_pdn_grid -name $grid -macro -instances [list "^$pattern\$"] -voltage_domains CORE \
+    -halo [lrepeat 4 $bank_halo]
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch \
     -offset [format %.3f $bank_offset] -nets {VDD VSS}
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
