@@ -41,6 +41,8 @@ export KIT_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS
 
 include tools/flow.mk
 -include tools/sim.mk
+include tools/scan_shift.mk
+include tools/flat_timing.mk
 
 # Stage inputs
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc) $(POST_SYNTH_TCL) $(LEVEL_VIEWS)
@@ -156,16 +158,30 @@ ci-eqcheck:
 	$(MAKE) LEVEL=pb_bank equivalence
 
 # Sign-off of both levels from RTL to GDS, the bank first, since the top
-# takes its views and its report. signoff exits 0 on an open verdict, so
-# the project's own floorplan checks of both levels run after it.
-.PHONY: signoff
+# takes its views and its report, and then the project's own checks. The
+# sign-off command exits 0 on an open verdict, so the checks run after it,
+# every one, and the target fails where one fails. The bump table that
+# sign-off reads must be the one that the top's grid gives.
+SIGNOFF_ARGS ?= --record
+SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
+  LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets scan-shift flat-timing reset-check
+
+.PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) LEVEL=pb_bank abstract
-	signoff run signoff/pb_bank.toml --out build/signoff/pb_bank
+	signoff run signoff/pb_bank.toml --out build/signoff/pb_bank $(SIGNOFF_ARGS)
 	$(MAKE) LEVEL=pb_top finish
-	signoff run signoff/pb_top.toml --out build/signoff/pb_top
-	$(MAKE) LEVEL=pb_bank check-floorplan
-	$(MAKE) LEVEL=pb_top check-floorplan
+	cmp build/pb_top/results/bump_sources.toml flow/pb_top/bump_sources.toml
+	signoff run signoff/pb_top.toml --out build/signoff/pb_top $(SIGNOFF_ARGS)
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$(echo $$check | tr '/' ' ') || { status=1; echo "== $$check FAILED"; }; \
+	done; \
+	exit $$status
 
 # Protocol models of the bank, outside CI (about four minutes)
 .PHONY: model
