@@ -24,3 +24,9 @@ r13,pb_bank,abstract,functional and shift modes,0.022,0.000,-0.004,3290,0,3416,2
 t15,pb_top,finish,functional mode (flow extraction),-0.007,-0.007,,,0,,,s01_signoff.rst
 s01,pb_bank,signoff,sign-off (all modes and corners),0.034,0.000,-0.002,,0,3416,,s01_signoff.rst
 s01,pb_top,signoff,sign-off (all modes and corners),0.005,0.000,0.014,,0,9019,78122,s01_signoff.rst
+r14,pb_bank,abstract,functional and shift modes (extracted),0.022,0.000,0.020,,0,3600,24667,s02_signoff.rst
+t16,pb_top,finish,functional mode (flow extraction),-0.001,-0.001,0.002,,0,,,s02_signoff.rst
+t17,pb_top,finish,functional mode (flow extraction),0.001,0.000,0.021,,0,8940,74570,s02_signoff.rst
+t18,pb_top,finish,functional mode (flow extraction),0.017,0.000,0.021,,0,9340,78484,s02_signoff.rst
+s02,pb_bank,signoff,sign-off (all modes and corners),0.022,0.000,0.020,,0,3495,,s02_signoff.rst
+s02,pb_top,signoff,sign-off (all modes and corners),0.003,0.000,0.020,,0,9162,78484,s02_signoff.rst
