@@ -4,29 +4,8 @@
 # environment: utilization, keep-outs, macros, supplies, pins, scan chains
 # and routing layers. Exits 1 on any miss, and on any error.
 
-set failures 0
-
-proc fail {message} {
-    puts "FAIL: $message"
-    incr ::failures
-}
-
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
-
-if {[catch {
-    foreach lef $::env(KIT_LEFS) {
-        read_lef $lef
-    }
-    read_def $::env(CHECK_DEF)
-} message]} {
-    puts "FAIL: $message"
-    exit 1
-}
+source [file join [file dirname [info script]] check_common.tcl]
+read_layout CHECK_DEF
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

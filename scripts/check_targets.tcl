@@ -5,29 +5,8 @@
 # reads them from TARGET_BANK_FIGURES to count every bank instance flat.
 # Exits 1 on any miss, and on any error.
 
-set failures 0
-
-proc fail {message} {
-    puts "FAIL: $message"
-    incr ::failures
-}
-
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
-
-if {[catch {
-    foreach lef $::env(KIT_LEFS) {
-        read_lef $lef
-    }
-    read_def $::env(TARGET_DEF)
-} message]} {
-    puts "FAIL: $message"
-    exit 1
-}
+source [file join [file dirname [info script]] check_common.tcl]
+read_layout TARGET_DEF
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
