@@ -435,16 +435,47 @@ Bank port budgets
 -----------------
 
 Every bank input goes straight into a register and every output comes from
-one, so the bank keeps 30% of the cycle (300 ps) for the wire from its pin to
-that register, or from it to the pin, and the top gets 700 ps for its strip
-wires, counted from the mean clock arrival at the registers. The longest top
-wire to a bank pin is a write bus from a port register at the west end to
-bank 7, about 600 um. Buffered, that is under 400 ps at the slow corner,
-which leaves the top's launch, derates and uncertainty inside the 700 ps. The
-budgets are the same for every bank, so they hold in all eight placements.
+one, so the budgets split the cycle between the top's strip wires and the
+bank's wire from its pin to that register, counted from the mean clock
+arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top
+     - Bank
+     - Inputs held after the mean arrival
+   * - inputs (``bw_``, ``br_``, ``rst_n``, ``scan_in``)
+     - 800 ps
+     - 200 ps
+     - 30 ps
+   * - ``bw_valid``
+     - 700 ps
+     - 300 ps
+     - 30 ps
+   * - outputs (``ba_``, ``bd_``, ``bs_``, ``scan_out``)
+     - 300 ps
+     - 700 ps
+     -
+
+The shares come from flat timing of the first whole sign-off's layouts (top
+run t15 with bank run r13, ``make flat-timing``). The plan gave the top
+700 ps on both sides, reckoning a buffered 600 um write bus at under 400 ps.
+The top took up to 802 ps to bank 0's ``bw_data`` from the port register at
+the far end of the strip (the register's clock behind its gate, 95 ps
+clock-to-output, five repeaters of about 80 ps and the tap's 2:1 select),
+while the bank's side of that path took about 170 ps, 60 ps of it in two hold
+buffers for an input that could change right at the mean arrival. Outputs
+used at most 247 ps in the bank. The inputs are now held for 30 ps, which the
+top's launch and wires give with room (hold across the bank pins was at least
+47 ps flat at FF), so the bank needs fewer hold buffers, and the top gets 80%
+of the cycle on inputs. The budgets are the same for every bank, and flat
+timing reports the use of each side in all eight placements.
+
 One pin differs: ``bw_valid`` enables the clock gate of the input data
 register, and the tree clocks that gate about 180 ps ahead of the registers'
-mean arrival, so the top drives it within 600 ps from its tap register beside
+mean arrival, so the top drives it within 700 ps from its tap register beside
 the bank.
 
 Power

@@ -204,10 +204,12 @@ foreach group [list top {*}$bank_names] {
 set all_mean [lindex [spread [concat {*}[dict values $groups]]] 3]
 
 # Banks
-# The bank's SDCs give the top 70% of the period on both sides of every
-# port, and 10% less for bw_valid in functional mode.
-set port_share 0.70
-set valid_cut 0.10
+# The bank's SDCs give the top 80% of the period on inputs and 70% on
+# outputs, 70% for bw_valid in functional mode, and hold inputs for 30 ps.
+set input_share 0.80
+set output_share 0.70
+set valid_share 0.70
+set input_hold [sta::time_sta_ui 30e-12]
 set limits [dict create]
 foreach name $bank_names {
     set escaped [string map {[ \\[ ] \\]} $name]
@@ -263,14 +265,16 @@ foreach name $bank_names {
             set bank_pin [expr {$direction eq "in" ? [$point pin] : [$previous pin]}]
             set port [string range [get_full_name [get_nets -of_objects $bank_pin]] [string length $name/] end]
             set use [expr {[sta::time_sta_ui [$point arrival]] - $bank_mean}]
-            if {$side eq "min"} {
+            if {$side eq "min" && $direction eq "in"} {
+                set margin [expr {$use - $input_hold}]
+            } elseif {$side eq "min"} {
                 set margin $use
             } elseif {$direction eq "out"} {
-                set margin [expr {(1 - $port_share) * $period - $use}]
+                set margin [expr {(1 - $output_share) * $period - $use}]
             } elseif {$mode eq "func" && $port eq "bw_valid"} {
-                set margin [expr {($port_share - $valid_cut) * $period - $use}]
+                set margin [expr {$valid_share * $period - $use}]
             } else {
-                set margin [expr {$port_share * $period - $use}]
+                set margin [expr {$input_share * $period - $use}]
             }
             dict lappend uses $direction [list $margin $use $port]
             break
@@ -325,7 +329,8 @@ puts $report ""
 
 # Port budgets: arrival at the first pin past the boundary, after the
 # mean arrival at the bank's flops, and what is left of the sending side's
-# share (at FF, of the hold budget of 0 ps).
+# share (at FF, over the inputs' 30 ps of hold). An overrun fails, since
+# the budgets must hold in all eight placements.
 puts $report "Bank port budgets, arrival past the bank pin after the mean arrival at the bank's flops (ps)"
 puts $report [format "%-20s %9s %9s %-16s %9s %9s %-16s" instance "into bank" left port "out" left port]
 set budget_misses 0
@@ -349,7 +354,8 @@ foreach name $bank_names {
     puts $report [format "%-20s %9.1f %9.1f %-16s %9.1f %9.1f %-16s" $name {*}$cells]
 }
 if {$budget_misses} {
-    puts $report "$budget_misses budgets are overrun, which the flat slack above may still cover"
+    puts $report "$budget_misses budgets are overrun"
+    fail "$budget_misses bank port budgets are overrun, the worst by [format %.1f [expr {-$least_left}]] ps"
 }
 puts $report ""
 

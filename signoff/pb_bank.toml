@@ -15,17 +15,27 @@ sdc = ["flow/pb_bank/pb_bank_func.sdc"]
 name = "shift"
 sdc = ["flow/pb_bank/pb_bank_shift.sdc"]
 
-# Bank port budgets, derived in the specification (Bank port budgets), as
-# shares of the period so that they hold in both modes
+# Bank port budgets, derived in the specification (Bank port budgets). The
+# inputs' 30 ps of hold stays in ps in both modes, since the top's wires
+# give it whatever the clock.
 [[timing.port]]
 name = ["bw_valid"]
 modes = ["func"]
-input_pct = [0, 60]
+input_ns = [0.030, 0.700]
 
 [[timing.port]]
 name = ["*"]
-input_pct = [0, 70]
-output_pct = [0, 70]
+modes = ["func"]
+input_ns = [0.030, 0.800]
+output_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.030, 4.000]
+output_ns = [0.0, 3.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -71,7 +71,7 @@ export HOLD_SLACK_MARGIN = 20
 # mean clock arrival that the budgets count from moves with the corner.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_detail_route.tcl
 export ROUTED_REPAIR_TCL = $(FLOW_LEVEL_DIR)/../../tools/post_route.tcl
-export ROUTED_PORT_SHARE = 0.70
+export ROUTED_PORT_MARGIN = 0
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export SETUP_SLACK_MARGIN = 0

@@ -1,12 +1,13 @@
 # Bank partition, constraints of the layout flow (times in ps, loads in fF)
 
 # The placer gets tighter port budgets, so that it keeps the port registers
-# beside their pins. Routed repair sets the sign-off share before reading
-# this file, since hold buffers on the port inputs were refused there for
-# setup slack that only the tighter budgets lacked.
-if {![info exists ::flow_port_share]} {
-  set ::flow_port_share 0.80
+# beside their pins. Routed repair sets the margin to 0 before reading this
+# file, since hold buffers on the port inputs were refused there for setup
+# slack that only the tighter budgets lacked.
+if {![info exists ::flow_port_margin]} {
+  set ::flow_port_margin 0.05
 }
+
 source [file join [file dirname [info script]] pb_bank_func.sdc]
 
 # The flow times scan_en as a port, so that the shift paths get hold

@@ -29,19 +29,26 @@ set_load 4.0 [all_outputs]
 
 # Ports
 # Every input goes straight into a register and every output comes from
-# one. The top's strip wires get 70% of the cycle on both sides. The
-# layout flow asks for more (flow_port_share), so that the placer keeps
-# the port registers beside their pins.
-set share [expr {[info exists ::flow_port_share] ? $::flow_port_share : 0.70}]
+# one. Flat timing across both levels showed the top's write buses and read
+# requests taking up to 780 ps to the far banks, against 250 ps or less on
+# the bank's side, so inputs give the top 80% of the cycle and outputs 70%.
+# Inputs also hold still for 30 ps after the mean arrival, which the top's
+# launch and wires give with room, so the bank needs fewer hold buffers on
+# them. The layout flow adds flow_port_margin to both shares, so that the
+# placer keeps the port registers beside their pins.
+set margin [expr {[info exists ::flow_port_margin] ? $::flow_port_margin : 0.0}]
+set input_share [expr {0.80 + $margin}]
+set output_share [expr {0.70 + $margin}]
+set input_hold 30
 set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n scan_in* bw_* br_*}]
 set outputs [get_ports {scan_out* ba_* bd_* bs_*}]
-set_input_delay {*}$outside -max [expr {$share * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max [expr {$share * $period}] $outputs
+set_input_delay {*}$outside -max [expr {$input_share * $period}] $inputs
+set_input_delay {*}$outside -min $input_hold $inputs
+set_output_delay {*}$outside -max [expr {$output_share * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # The write valid enables the input register's clock gate, which the tree
 # clocks well ahead of the registers' mean arrival. The top drives it from
 # the tap register beside the bank, so it takes 100 ps less of the cycle.
-set_input_delay {*}$outside -max [expr {($share - 0.10) * $period}] [get_ports bw_valid]
+set_input_delay {*}$outside -max [expr {($input_share - 0.10) * $period}] [get_ports bw_valid]

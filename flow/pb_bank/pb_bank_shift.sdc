@@ -27,11 +27,13 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
-# Ports, with the same shares of the period as in functional mode
+# Ports, with the same shares of the period as in functional mode, and the
+# same hold of the inputs in ps, which the neighbours' wires give whatever
+# the clock
 set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n scan_in* bw_* br_*}]
 set outputs [get_ports {scan_out* ba_* bd_* bs_*}]
-set_input_delay {*}$outside -max [expr {0.70 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -max [expr {0.80 * $period}] $inputs
+set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max [expr {0.70 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
