@@ -471,7 +471,11 @@ used at most 247 ps in the bank. The inputs are now held for 30 ps, which the
 top's launch and wires give with room (hold across the bank pins was at least
 47 ps flat at FF), so the bank needs fewer hold buffers, and the top gets 80%
 of the cycle on inputs. The budgets are the same for every bank, and flat
-timing reports the use of each side in all eight placements.
+timing checks the use of each side in all eight placements. In the signed-off
+layouts (bank run r15, top run t20) the top takes at most 754 ps of an
+input's 800 ps (bank 0, ``bw_data``), the bank at most 245 ps of an output's
+300 ps, and every input arrives at least 34.9 ps after the mean arrival at
+FF (bank 4, ``bw_valid``).
 
 One pin differs: ``bw_valid`` enables the clock gate of the input data
 register, and the tree clocks that gate about 180 ps ahead of the registers'

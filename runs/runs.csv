@@ -30,3 +30,9 @@ t17,pb_top,finish,functional mode (flow extraction),0.001,0.000,0.021,,0,8940,74
 t18,pb_top,finish,functional mode (flow extraction),0.017,0.000,0.021,,0,9340,78484,s02_signoff.rst
 s02,pb_bank,signoff,sign-off (all modes and corners),0.022,0.000,0.020,,0,3495,,s02_signoff.rst
 s02,pb_top,signoff,sign-off (all modes and corners),0.003,0.000,0.020,,0,9162,78484,s02_signoff.rst
+r15,pb_bank,abstract,functional and shift modes (extracted),0.015,0.000,0.020,,0,3319,21405,s03_signoff.rst
+t19,pb_top,finish,functional mode (flow extraction),0.030,0.000,0.020,,0,,,s03_signoff.rst
+t20,pb_top,finish,functional mode (flow extraction),0.018,0.000,0.020,,0,8114,64857,s03_signoff.rst
+t21,pb_top,finish,functional mode (flow extraction),0.045,0.000,0.020,,0,,,s03_signoff.rst
+s03,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,,s03_signoff.rst
+s03,pb_top,signoff,sign-off (all modes and corners),0.019,0.000,0.019,,0,7936,64857,s03_signoff.rst
