@@ -433,4 +433,6 @@ Scan
 39 the top's ``clk`` chains, and chain 40 the top's ``sens_clk`` chain. Every
 chain holds flops of one clock only, at most 1,200 of them. In ``shift`` mode
 ``clk`` runs at 200 MHz, and every clock gate is open while ``scan_en`` is
-high.
+high. While ``scan_en`` is low, ``scan_in`` is not read and ``scan_out``
+follows the last flop of its chain, so the tester samples ``scan_out`` only
+in shift.

@@ -431,6 +431,14 @@ eight ``clk`` chains and one ``sens_clk`` chain, each of at most 1,200 flops.
 The ASAP7 scan flop has only an inverted output, so the chains invert. Every
 clock gate is the ASAP7 ICG with its test enable on ``scan_en``.
 
+In ``func`` the top's constraints give the paths from ``scan_in`` and to
+``scan_out`` the five ``clk`` cycles of a shift. ``make scan-paths`` proves
+on the routed netlists of both levels that this is safe: ``scan_in`` reaches
+only scan inputs, every scan enable of a flop or clock gate comes from the
+``scan_en`` port alone, and ``scan_out`` is driven only from flops. With
+``scan_en`` low no flop takes its scan input, and ``scan_out`` carries data
+only in ``shift`` (see the interface).
+
 Bank port budgets
 -----------------
 
