@@ -13,7 +13,7 @@ FLAT_BANK_FIGURES ?= runs/signoff.csv
 FLAT_SESSIONS ?= func-SS func-FF shift-SS shift-FF
 FLAT_THREADS ?= 4
 
-.PHONY: flat-timing
+.PHONY: flat-timing scan-paths
 
 # The kit and SRAM libraries are the bank's, which the Makefile lists
 # only when LEVEL is pb_bank.
@@ -71,9 +71,17 @@ flat-timing:
 	echo "(ps; reports in $(FLAT_DIR))"; \
 	exit $$status
 
+# Proof of the scan ports' multicycle paths on the routed netlists
+scan-paths:
+	@mkdir -p $(FLAT_DIR)
+	CHECK_LIBS='$(FLAT_LIBS_SS)' CHECK_NETLISTS='$(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST)' CHECK_TOP=pb_top \
+	  $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/check_scan_paths.tcl \
+	  > $(FLAT_DIR)/scan_paths.log 2>&1 || { grep -E '^(FAIL|check_scan)' $(FLAT_DIR)/scan_paths.log; exit 1; }
+	@grep -E '^(scan_|check_scan)' $(FLAT_DIR)/scan_paths.log
+
 else
 
-flat-timing:
+flat-timing scan-paths:
 	@$(MAKE) --no-print-directory LEVEL=pb_bank $@
 
 endif
