@@ -164,13 +164,13 @@ ci-eqcheck:
 # sign-off reads must be the one that the top's grid gives.
 SIGNOFF_ARGS ?= --record
 SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
-  LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets scan-shift flat-timing reset-check
+  LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets scan-shift scan-paths flat-timing reset-check
 
 .PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) LEVEL=pb_bank abstract
 	signoff run signoff/pb_bank.toml --out build/signoff/pb_bank $(SIGNOFF_ARGS)
-	$(MAKE) LEVEL=pb_top finish
+	$(MAKE) LEVEL=pb_top abstract
 	cmp build/pb_top/results/bump_sources.toml flow/pb_top/bump_sources.toml
 	signoff run signoff/pb_top.toml --out build/signoff/pb_top $(SIGNOFF_ARGS)
 	$(MAKE) signoff-checks
