@@ -66,6 +66,7 @@
       "+test=random +seed=2",
       "+test=fill",
       "+test=pairs",
+      "+test=row_search",
       "+test=bad_handles",
       "+test=registers",
       "+test=resets",

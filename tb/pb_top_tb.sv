@@ -1309,6 +1309,192 @@ module pb_top_tb;
     finish_test();
   endtask
 
+  // Free-row search deep in a bank
+  localparam int GROUP_ROWS = 16;
+
+  function automatic int lowest_free_row_of_all();
+    int lowest;
+    lowest = ROWS;
+    for (int bank = 0; bank < num_banks; bank++) begin
+      int row;
+      row = lowest_free_row(bank);
+      if (row >= 0 && row < lowest)
+        lowest = row;
+    end
+    return lowest;
+  endfunction
+
+  function automatic bit open_and_full(int bank, int row);
+    for (int entry = 0; entry < OPEN_ROWS; entry++)
+      if (entry_valid[bank][entry] && entry_row[bank][entry] == row)
+        return entry_tail[bank][entry] == SLOTS;
+    return 0;
+  endfunction
+
+  function automatic string open_rows_text(int bank);
+    string text;
+    text = "";
+    for (int entry = 0; entry < OPEN_ROWS; entry++)
+      text = {text, entry_valid[bank][entry] ? $sformatf(" %0d", entry_row[bank][entry]) : " -"};
+    return text;
+  endfunction
+
+  task automatic wait_model();
+    while (writes_waiting[0].size() + writes_waiting[1].size() > 0 || ops.size() > 0)
+      @(negedge clk);
+  endtask
+
+  // The model takes a read when its request is taken, three cycles before the
+  // bank does, and the steer ranks the banks on free-row counts two cycles
+  // older still. Beats that rely on the ranking therefore wait six cycles
+  // after the last read.
+  task automatic wait_after_reads();
+    wait_model();
+    wait_cycles(6);
+  endtask
+
+  task automatic write_one();
+    wr_data[0] = make_beat(0);
+    wr_valid[0] = 1'b1;
+    do
+      @(negedge clk);
+    while (!wr_taken[0]);
+    wr_valid[0] = 1'b0;
+    wait_model();
+  endtask
+
+  task automatic read_row(int bank, int row);
+    handle_t handles [$];
+    for (int index = pool[bank].size() - 1; index >= 0; index--)
+      if (handle_row(pool[bank][index]) == row) begin
+        handles.push_back(pool[bank][index]);
+        pool[bank].delete(index);
+      end
+    foreach (handles[index])
+      read_one(handles[index]);
+  endtask
+
+  // Full beats at both ports until no bank has a free row up to the given one
+  task automatic fill_through(int row);
+    drive_writes = 1;
+    write_percent = 100;
+    while (lowest_free_row_of_all() <= row)
+      @(negedge clk);
+    stop_writes();
+    wait_model();
+  endtask
+
+  // Open row emptied by reads
+  task automatic empty_open_row(int row);
+    int bank;
+    int tries;
+    string previous;
+    fill_through(row + 2);
+
+    // Free the row and the one above it in the least filled bank, which the
+    // steer then prefers for every single beat
+    bank = -1;
+    for (int candidate = 0; candidate < num_banks; candidate++)
+      if (!row_open[candidate][row] && !row_open[candidate][row + 1] && live[candidate][row] == 8'hff &&
+          live[candidate][row + 1] == 8'hff && (bank < 0 || free_rows[candidate] > free_rows[bank]))
+        bank = candidate;
+    if (bank < 0) begin
+      fail($sformatf("row search stimulus: no bank has rows %0d and %0d closed and full", row, row + 1));
+      return;
+    end
+    read_row(bank, row);
+    read_row(bank, row + 1);
+    wait_after_reads();
+
+    // Reopen the row and fill it
+    tries = 0;
+    while (!open_and_full(bank, row) && tries < 6) begin
+      write_one();
+      tries++;
+    end
+    if (!open_and_full(bank, row)) begin
+      fail($sformatf("row search stimulus: bank %0d did not reopen and fill row %0d, open rows%s", bank, row,
+                     open_rows_text(bank)));
+      return;
+    end
+
+    // Empty it while it stays open, then open the next row. The row above
+    // is the lowest free one, and the emptied row must not be chosen.
+    read_row(bank, row);
+    wait_after_reads();
+    previous = open_rows_text(bank);
+    tries = 0;
+    while (open_rows_text(bank) == previous && tries < 4) begin
+      write_one();
+      tries++;
+    end
+    $display("NOTE bank %0d: open rows%s with row %0d empty, then%s", bank, previous, row, open_rows_text(bank));
+    if (open_rows_text(bank) == previous)
+      fail($sformatf("row search stimulus: bank %0d opened no row after row %0d was emptied", bank, row));
+  endtask
+
+  // Freed row below full groups. With its lowest free row in group 13, every
+  // bank frees a row in a lower group, group 5 in bank 0 and a different one
+  // in each other bank, and must reuse that row next.
+  task automatic free_low_rows();
+    int freed [MAX_BANKS];
+    int waited;
+    bit done;
+    fill_through(13 * GROUP_ROWS - 1);
+    for (int bank = 0; bank < num_banks; bank++) begin
+      int group;
+      if (lowest_free_row(bank) >= 14 * GROUP_ROWS)
+        fail($sformatf("row search stimulus: bank %0d has no free row in group 13", bank));
+      group = (5 + 3 * bank) % 13;
+      freed[bank] = -1;
+      for (int row = group * GROUP_ROWS; row < (group + 1) * GROUP_ROWS && freed[bank] < 0; row++)
+        if (!row_open[bank][row] && live[bank][row] == 8'hff)
+          freed[bank] = row;
+      if (freed[bank] < 0)
+        fail($sformatf("row search stimulus: bank %0d has no closed full row in group %0d", bank, group));
+      else
+        read_row(bank, freed[bank]);
+    end
+    wait_after_reads();
+
+    drive_writes = 1;
+    write_percent = 100;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      done = 1;
+      for (int bank = 0; bank < num_banks; bank++)
+        if (freed[bank] >= 0 && live[bank][freed[bank]] == 0)
+          done = 0;
+    end while (!done && waited < 200);
+    stop_writes();
+    wait_model();
+    for (int bank = 0; bank < num_banks; bank++)
+      if (freed[bank] >= 0 && live[bank][freed[bank]] == 0)
+        fail($sformatf("bank %0d did not reuse its freed row %0d, open rows%s", bank, freed[bank],
+                       open_rows_text(bank)));
+  endtask
+
+  // The mutant check of pb_bank found no run that reached these cases: the
+  // held bit of rows 137 and 173, and group 13 passing over a free row in
+  // group 5. The writes are full beats, so that every row takes two and the
+  // banks reach group 13 in about 1,700 cycles. The buffer is not drained at
+  // the end, because reading its 3,400 beats back would double the run.
+  task automatic test_row_search();
+    watchdog_cycles = 3000;
+    full_beats = 1;
+    drive_handles = 1;
+    handle_percent = 100;
+    empty_open_row(137);
+    empty_open_row(173);
+    free_low_rows();
+    take_registers();
+    sweep_registers();
+    check_write_readies("at rest");
+    end_run();
+  endtask
+
   // Two neighbouring live fragments
   function automatic bit find_neighbours(output handle_t first, output handle_t second);
     for (int bank = 0; bank < num_banks; bank++)
@@ -1784,6 +1970,7 @@ module pb_top_tb;
       "random": test_random();
       "fill": test_fill();
       "pairs": test_pairs();
+      "row_search": test_row_search();
       "bad_handles": test_bad_handles();
       "registers": test_registers();
       "resets": test_resets();
