@@ -21,7 +21,7 @@ pb_top,bench_read_beats_per_cycle,2
 pb_top,bench_workload_end_ns,2259
 pb_top,bench_workload_start_ns,259
 pb_top,bench_write_beats_per_cycle,2
-pb_top,cell_area_um2,7936.2
+pb_top,cell_area_um2,8021.93
 pb_top,core_area_um2,224932
 pb_top,die_area_um2,255590
 pb_top,excepted_endpoints,256
@@ -30,8 +30,8 @@ pb_top,hold_slack_ns,0.019252
 pb_top,max_delays_ns,1
 pb_top,multicycles,9
 pb_top,period_ns,1
-pb_top,power_mw,599.406
-pb_top,setup_slack_ns,0.019338
+pb_top,power_mw,599.75
+pb_top,setup_slack_ns,0.020045
 pb_top,synth_cells,29357
 pb_top,timed_endpoints,38912
-pb_top,wire_length_um,2.06365e+06
+pb_top,wire_length_um,2.06425e+06
