@@ -81,3 +81,9 @@ min = 2.0
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 134,190 um2 of SRAMs, sensor, cells and taps of
+# both levels over a core at 53% utilization, about 2:1, with the core ring
+[[goal]]
+figure = "die_area_um2"
+max = 256000
