@@ -136,8 +136,8 @@ check-targets:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 12
 
-.PHONY: ci ci-signoff ci-early ci-flow ci-eqcheck
-ci: ci-signoff ci-early ci-flow ci-eqcheck
+.PHONY: ci ci-signoff ci-early ci-flow ci-equivalence
+ci: ci-signoff ci-early ci-flow ci-equivalence
 
 ci-signoff:
 	signoff run signoff/pb_bank.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/pb_bank.ci
@@ -154,7 +154,7 @@ ci-early:
 ci-flow:
 	$(MAKE) LEVEL=pb_bank check-constraints check-floorplan
 
-ci-eqcheck:
+ci-equivalence:
 	$(MAKE) LEVEL=pb_bank equivalence
 
 # Sign-off of both levels from RTL to GDS, the bank first, since the top
