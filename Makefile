@@ -45,7 +45,9 @@ include tools/scan_shift.mk
 include tools/flat_timing.mk
 
 # Stage inputs
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc) $(POST_SYNTH_TCL) $(LEVEL_VIEWS)
+# Synthesis takes the design file's RTL list, by name, and not its bench
+# runs, so a new run rebuilds no layout.
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc) $(POST_SYNTH_TCL) $(LEVEL_VIEWS)
 FLOORPLAN_INPUTS := flow/$(LEVEL)/config.mk $(FOOTPRINT_TCL) flow/common/pins.tcl $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
 GPLACE_INPUTS := $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(wildcard flow/common/scan_*.tcl flow/common/report_timing.tcl)
 PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
