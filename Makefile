@@ -131,6 +131,15 @@ check-targets:
 	  > $(REPORTS)/check_targets.log 2>&1 || { grep -v '^\[' $(REPORTS)/check_targets.log | tail -30; exit 1; }
 	@grep -v '^\[' $(REPORTS)/check_targets.log
 
+# Routed cells by what added them: synthesis, scan, hold repair, repeaters,
+# port buffers, the clock tree and ties
+.PHONY: cell-kinds
+cell-kinds:
+	@test -f $(TARGET_DEF) || { echo "cell-kinds: no layout $(TARGET_DEF)"; exit 1; }
+	$(PYTHON) scripts/cell_kinds.py $(DESIGN_NAME) $(RESULTS)/1_2_yosys.v $(TARGET_DEF) > $(REPORTS)/cell_kinds.txt \
+	  || { cat $(REPORTS)/cell_kinds.txt; exit 1; }
+	@cat $(REPORTS)/cell_kinds.txt
+
 # CI: sign-off's own checks of both levels and their early checks (the
 # bank on its placed DEF, the top on its synthesized netlist), the bank
 # through global placement with its floorplan and constraint checks, and
@@ -166,7 +175,8 @@ ci-equivalence:
 # sign-off reads must be the one that the top's grid gives.
 SIGNOFF_ARGS ?= --record
 SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
-  LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets scan-shift scan-paths flat-timing reset-check
+  LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets LEVEL=pb_bank/cell-kinds LEVEL=pb_top/cell-kinds \
+  scan-shift scan-paths flat-timing reset-check
 
 .PHONY: signoff signoff-checks
 signoff:
