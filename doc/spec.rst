@@ -380,6 +380,14 @@ core is 359.37 um tall (1,331 rows), and the strip takes the 99.37 um that the
 260 um banks leave. The routed layout of that outline holds 52.9% (top run
 t17, ``make check-targets``).
 
+This outline, 255,590 um2 of die, is the one frozen with the RTL, and the
+top's limits hold it as a goal of at most 256,000 um2. The final layouts hold
+less than they were sized for: 51.7% flat in the clean rebuild s05
+(``make check-targets``), because the bank port budgets of the section Bank
+port budgets took about 3,300 hold buffers out of each bank and 13,600 out of
+the top. The outline was not shrunk again, since 51.7% lies within the
+target's band of 50 to 56%.
+
 South-edge pins follow the neighbour's order, west to east: ``wr0_``,
 ``rd0_``, ``wr1_``, ``rd1_``, ``hd0_``, ``hd1_``, ``rq0_``, ``rq1_``, each bus
 with bit 0 westmost and then its valid and ready. The register port, ``rst_n``,
@@ -399,6 +407,44 @@ and the per-column write data and read gates are placed there. The meta SRAM
 and the allocator fill the south band with the port registers beside the
 south-edge pins. SRAMs are placed R0 or MY only, and each SRAM edge lies
 60 nm or more from a row boundary, which the router needs.
+
+Size
+~~~~
+
+The plan started from an estimate of about 26,000 cells a bank and 17,000 at
+the top, 225,000 in all. A bank synthesizes to half its estimate. The top
+comes to 1.7 times its estimate, because the two 552-bit write buses and the
+4,096-bit crossbar pass through registered taps and links along the strip
+(6,851 flops at the top, 3,559 in a bank). Layout then adds hold buffers,
+repeaters, port buffers and the clock trees (run record s05, section Cell
+counts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized (s05)
+     - Routed logic cells (s05)
+   * - ``pb_bank``, each
+     - about 26,000
+     - 12,918
+     - 21,405
+   * - ``pb_top``
+     - about 17,000
+     - 29,357
+     - 65,937
+   * - flat, eight banks
+     - about 225,000
+     - 132,701
+     - 237,177
+
+Eight banks is the top of the accepted range of 6 to 8. Both write ports
+stay ready while four banks are eligible (section Steering), so with eight
+banks four can run short of free rows before a write port waits, and with six
+only two can. Eight banks also give the most buffer, 256 KB. The design is
+still under the estimate at synthesis (132,701 cells against 225,000).
+Nothing was added to reach a size and no function was cut.
 
 Clocks and modes
 ----------------
