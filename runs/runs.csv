@@ -37,4 +37,6 @@ t21,pb_top,finish,functional mode (flow extraction),0.045,0.000,0.020,,0,,,s03_s
 s03,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,,s03_signoff.rst
 s03,pb_top,signoff,sign-off (all modes and corners),0.019,0.000,0.019,,0,7936,64857,s03_signoff.rst
 s04,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,,s04_signoff.rst
-s04,pb_top,signoff,sign-off (all modes and corners),0.019,0.000,0.019,,0,7936,64857,s04_signoff.rst
+s04,pb_top,signoff,sign-off (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s04_signoff.rst
+s05,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,21405,s05_rebuild.rst
+s05,pb_top,signoff,sign-off (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s05_rebuild.rst

@@ -33,5 +33,8 @@ layouts (bank r15, top t20), which also ran every check of the project:
 
 The top's two survivors are unchanged (``doc/verification.rst`` gives their
 reasons). Survivor 2, bank 1's entry 3 holding its row for good, has no run
-that reaches it yet. Timing, drop, power, DRC and LVS figures are those of
-s03, since the layouts did not change.
+that reaches it yet.
+
+This record first said that the layouts had not changed since s03. They had:
+the new bench run rebuilt the top from synthesis, and s04 reads top setup
++20.0 ps, hold +19.3 ps and 599.7 mW (run record s05 compares them).
