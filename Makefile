@@ -186,6 +186,7 @@ signoff:
 	cmp build/pb_top/results/bump_sources.toml flow/pb_top/bump_sources.toml
 	signoff run signoff/pb_top.toml --out build/signoff/pb_top $(SIGNOFF_ARGS)
 	$(MAKE) signoff-checks
+	$(MAKE) handoff
 
 signoff-checks:
 	@status=0; \
@@ -194,6 +195,42 @@ signoff-checks:
 	  $(MAKE) --no-print-directory $$(echo $$check | tr '/' ' ') || { status=1; echo "== $$check FAILED"; }; \
 	done; \
 	exit $$status
+
+# Hand-off views of the signed-off top, from the routed results of both
+# levels and sign-off's extraction, then their check against the layout
+HANDOFF := build/handoff
+HANDOFF_SOURCES := build/pb_top/results/6_final.gds build/pb_top/results/6_final.def \
+  build/pb_top/results/6_final.v build/pb_bank/results/6_final.v \
+  $(foreach c,slow typ fast,build/pb_top/abstract/pb_top_$(c).lib) build/pb_top/abstract/pb_top.lef \
+  $(foreach l,pb_top pb_bank,$(foreach c,SS TT FF,build/signoff/$(l)/parasitics/$(c).spef)) \
+  build/signoff/pb_top/report.json flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc \
+  views/pvt_sensor/pvt_sensor.lef $(foreach c,slow typ fast,views/pvt_sensor/pvt_sensor_$(c).lib) models/pvt_sensor.sv
+HANDOFF_VIEWS := scripts/handoff/views.py
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LIB_NOTE := /* Estimate: the bank SRAMs have a single Liberty view, at the typical corner, which every corner of this model uses. */
+
+.PHONY: handoff check-handoff
+handoff:
+	@for f in $(HANDOFF_SOURCES); do test -s $$f || { echo "handoff: missing $$f"; exit 1; }; done
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc sensor)
+	cp build/pb_top/results/6_final.gds $(HANDOFF)/gds/pb_top.gds
+	$(PYTHON) $(HANDOFF_VIEWS) lef build/pb_top/abstract/pb_top.lef $(HANDOFF)/lef/pb_top.lef
+	for c in slow typ fast; do \
+	  { echo '$(LIB_NOTE)'; cat build/pb_top/abstract/pb_top_$$c.lib; } > $(HANDOFF)/lib/pb_top_$$c.lib; done
+	for l in pb_top pb_bank; do cp build/$$l/results/6_final.v $(HANDOFF)/netlist/$$l.v; \
+	  for c in SS TT FF; do cp build/signoff/$$l/parasitics/$$c.spef $(HANDOFF)/spef/$${l}_$$c.spef; done; done
+	cp flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc $(HANDOFF)/sdc/
+	cp views/pvt_sensor/pvt_sensor.lef views/pvt_sensor/pvt_sensor_*.lib models/pvt_sensor.sv $(HANDOFF)/sensor/
+	$(PYTHON) $(HANDOFF_VIEWS) pins build/pb_top/results/6_final.def $(HANDOFF)/pins.csv
+	$(PYTHON) $(HANDOFF_VIEWS) budgets $(HANDOFF)/budgets.rst build/signoff/pb_top/report.json \
+	  signoff/pb_bank.toml flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc
+	$(KLAYOUT_PYTHON) scripts/handoff/manifest.py $(HANDOFF) build/pb_top/results/6_final.gds > $(HANDOFF)/manifest.rst
+	$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	$(PYTHON) $(HANDOFF_VIEWS) check build/pb_top/results/6_final.def $(HANDOFF)/lef/pb_top.lef $(HANDOFF)/pins.csv \
+	  | tee $(HANDOFF)/check.log
 
 # Protocol models of the bank, outside CI (about four minutes)
 .PHONY: model

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Contents of the hand-off folder, with the cells that the top GDS leaves empty."""
+
+import os
+import sys
+
+import klayout.db as db
+
+SOURCES = {
+    "gds/pb_top.gds": "routed top with every bank's GDS merged (build/pb_top/results/6_final.gds)",
+    "lef/pb_top.lef": "abstract of the routed top; supply pins kept on M8 and M9 only",
+    "lib/pb_top_slow.lib": "timing model at SS, written alone from the routed top",
+    "lib/pb_top_typ.lib": "timing model at TT, written alone from the routed top",
+    "lib/pb_top_fast.lib": "timing model at FF, written alone from the routed top",
+    "netlist/pb_top.v": "routed netlist of the top, with scan",
+    "netlist/pb_bank.v": "routed netlist of the bank, with scan",
+    "sdc/pb_top_func.sdc": ("functional mode constraints, as sign-off reads them; they take the mean"
+                            " clock arrival from sign-off's SDC helper (see budgets.rst)"),
+    "sdc/pb_top_shift.sdc": "scan shift constraints, as sign-off reads them, with the same helper",
+    "budgets.rst": "port budgets of both modes, clock insertion delays and bank budgets",
+    "pins.csv": "every pin with side, layer, centre and index in the neighbour's order",
+    "check.log": "check of the LEF and the pin order against the routed DEF",
+}
+
+
+def empty_cells(path):
+    layout = db.Layout()
+    layout.read(path)
+    empty = []
+    for cell in layout.each_cell():
+        if cell.is_empty() and cell.child_instances() == 0:
+            empty.append(cell.name)
+    return sorted(empty)
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: manifest.py HANDOFF_DIR TOP_GDS")
+    folder, gds = sys.argv[1:]
+    empty = empty_cells(gds)
+    if not empty:
+        sys.exit("manifest: no empty cell found, which the SRAM abstracts should give")
+    lines = ["pb_top hand-off", "===============", "",
+             ".. list-table::", "   :header-rows: 1", "",
+             "   * - File", "     - Bytes", "     - Contents"]
+    for root, _, files in sorted(os.walk(folder)):
+        for name in sorted(files):
+            path = os.path.join(root, name)
+            relative = os.path.relpath(path, folder)
+            if relative == "manifest.rst":
+                continue
+            if relative.startswith("spef/"):
+                contents = ("sign-off's extraction (OpenROAD with the platform's RC rules); the kit has"
+                            " one set of rules, so the three corners hold the same parasitics")
+            elif relative.startswith("sensor/"):
+                contents = "sensor view, written from the analog sheet"
+            else:
+                contents = SOURCES.get(relative, "")
+            lines += [f"   * - ``{relative}``", f"     - {os.path.getsize(path)}", f"     - {contents}"]
+    lines += ["", "Cells without layout in the GDS: " + ", ".join(f"``{c}``" for c in empty) + ".",
+              "They are the kit's SRAM abstracts and the sensor's black box, so the chip's",
+              "GDS merge must take their layouts from their owners. Sign-off's LVS traced",
+              "the GDS's metal and vias to these cells' LEF pins, so connectivity up to",
+              "their pins holds, and nothing inside them was checked.", ""]
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
