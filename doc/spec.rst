@@ -543,7 +543,7 @@ The static IR-drop limit of 2% is shared between the levels: 0.5% in the
 bank, which is fed over its M6 straps, and 1.5% at the top. The bank row draws
 about 2.3 W/mm2 (34.5 mW of SRAM in each bank, at 4 mW for each 256x128 and
 2.5 mW for each 256x64, plus its logic), so the top's bumps stand about 40 um
-apart for each rail (151 for ``VDD`` and 135 for ``VSS``), and sign-off takes
+apart for each rail (135 for ``VDD`` and 152 for ``VSS``), and sign-off takes
 the bump sites as the supplies' sources. M8 and M9 carry straps 4 um apart,
 so that every 16 um bump pad covers straps of its own net. ``VDD_SENSOR`` is
 the sensor's own 0.7 V net, fed from two bumps above the sensor column and

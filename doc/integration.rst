@@ -1,0 +1,531 @@
+Firecrest-PB integration notes
+==============================
+
+``pb_top`` goes into the chip as a hard macro of 706.968 by 361.53 um in
+ASAP7. It contains the eight routed bank partitions with their 72 SRAMs and
+the thermal and supply sensor, and it runs on the 1.0 GHz ``clk`` and the
+sensor's 50 MHz ``sens_clk``. The chip places it, feeds three supplies
+through its bumps, routes to pins on three edges and times it with the
+Liberty models or flat with the netlists and parasitics of the hand-off.
+
+Every figure below names its run. s03 is the sign-off run of the bank layout
+r15 and the top layout t20. s04, a run of ``make signoff``, rebuilt the top,
+and s05, a run of ``make signoff`` from a clean checkout, gave the same
+layouts as s04 byte for byte, with the same figures. The hand-off comes from
+these layouts.
+
+Outline and placement
+---------------------
+
+The die is 706.968 by 361.53 um with its origin at the lower-left corner, and
+the core is (1.08, 1.08) to (705.888, 360.45) (Firecrest-PB specification,
+section Floorplan). The banks stand in a row along the north edge, with the
+sensor column between banks 3 and 4, and the 99.37 um strip along the south
+edge holds the port logic, the write buses and the read crossbar.
+
+The block is placed in R0. The south pins follow the neighbours' order from
+west to east and the bump sites below assume R0, so a mirrored or rotated
+block would need a new pin order and a new drop analysis. The abstract
+states no symmetry, which leaves R0 as the only orientation. The pins sit on
+M4 and M5 tracks at 0.012 + 0.048k um from the origin, so the origin should
+lie on a 0.048 um step to keep them on the chip's tracks.
+
+Signal wires of the top use M2 to M7, with the clock trunk on M6 and M7,
+and the banks route on M2 to M6. M1 holds only cell pins and rails
+(sign-off reads no M1 wire in s04). The power grid has rails on M1 and M2,
+straps on M5, M6 and M7, and a mesh on M8 and M9 of 1.6 um straps 4 um
+apart, ``VDD`` and ``VSS`` in turn.
+The abstract obstructs M1 to M9 over the whole outline, so no chip wire may
+cross the block on any metal layer. Only the bump layer above M9 stays free,
+and over the sensor keep-out it may carry ``VDD_SENSOR`` and ``VSS`` only.
+
+Pins
+----
+
+There are 2,512 signal pins, each 0.024 by 0.24 um at the die edge.
+Positions are pin centres in the block's own coordinates, from the abstract
+of s04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+     - Span (um)
+   * - south
+     - M5
+     - 2,350 at 0.288 um pitch
+     - ``wr0_``, ``rd0_``, ``wr1_``, ``rd1_``, ``hd0_``, ``hd1_``, ``rq0_``,
+       ``rq1_`` from west to east, each bus with bit 0 westmost and then its
+       valid and ready
+     - x 15.228 to 691.740
+   * - west
+     - M4
+     - 160 at 0.48 um pitch
+     - from south to north: register port, ``rst_n``, ``clk``, ``scan_en``,
+       ``scan_in[0:40]``, ``scan_out[0:40]``
+     - y 6.060 to 86.220
+   * - north
+     - M5
+     - 2
+     - ``sens_clk`` west of the sensor keep-out, ``sens_rst_n`` east of it
+     - x 331.932 and 375.036
+
+.. list-table::
+   :header-rows: 1
+
+   * - South group
+     - Pins
+     - West end (um)
+     - East end (um)
+   * - ``wr0_data[0:551]``, ``wr0_valid``, ``wr0_ready``
+     - 554
+     - 15.228
+     - 174.492
+   * - ``rd0_data[0:551]``, ``rd0_valid``
+     - 553
+     - 174.780
+     - 333.756
+   * - ``wr1_data[0:551]``, ``wr1_valid``, ``wr1_ready``
+     - 554
+     - 334.044
+     - 493.308
+   * - ``rd1_data[0:551]``, ``rd1_valid``
+     - 553
+     - 493.596
+     - 652.572
+   * - ``hd0_handle[0:31]``, ``hd0_valid``, ``hd0_ready``
+     - 34
+     - 652.860
+     - 662.364
+   * - ``hd1_handle[0:31]``, ``hd1_valid``, ``hd1_ready``
+     - 34
+     - 662.652
+     - 672.156
+   * - ``rq0_handle[0:31]``, ``rq0_valid``, ``rq0_ready``
+     - 34
+     - 672.444
+     - 681.948
+   * - ``rq1_handle[0:31]``, ``rq1_valid``, ``rq1_ready``
+     - 34
+     - 682.236
+     - 691.740
+
+On the west edge ``clk`` stands at y = 44.46 um with four empty pitches on
+either side, ``rst_n`` at 42.06 um and ``scan_en`` at 46.86 um. The two
+north pins stand in the strips of the sensor column beside the keep-out,
+because the keep-out reaches the north edge. The chip must therefore bring
+``sens_clk`` and ``sens_rst_n`` round the block to its north edge.
+
+Supplies and bumps
+------------------
+
+The block has three supply nets: ``VDD`` (0.7 V), ``VSS`` and
+``VDD_SENSOR``, the sensor's own 0.7 V. Sign-off took the bump sites as
+ideal sources, so the chip's bump map must put its bumps on the same sites,
+or the drop must be analysed again with the chip's sites. The sites follow
+from the mesh (``flow/pb_top/bump_sources.tcl``), and
+``flow/pb_top/bump_sources.toml`` lists the feed points on M9 that sign-off
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Sites (block coordinates, um)
+   * - ``VDD``
+     - 135
+     - a 40 um lattice through (26.08, 34.08)
+   * - ``VSS``
+     - 152
+     - the same lattice shifted by (20, 20)
+   * - ``VDD_SENSOR``
+     - 2
+     - (346.08, 354.08) and (362.08, 330.08)
+
+Bumps are 16 um pads, 40 um apart on each rail and 28 um apart between
+unlike neighbours. Core sites closer than 28 um to a sensor bump are left
+out. ``VDD_SENSOR`` takes the place of ``VDD`` in the mesh over the
+keep-out, and the sensor's ``VSS`` straps are joined to the core's on M8
+(``flow/pb_top/sensor_grid.tcl``). ``VDD_SENSOR`` is joined to ``VDD``
+nowhere inside the block, and it must stay apart in the chip's bumps and
+package too.
+
+For example, a block placed in R0 with its origin at (480.0, 1200.0) of the
+chip has its sensor bumps at (826.08, 1554.08) and (842.08, 1530.08). Both
+carry the sensor's 0.7 V, and no other net may use those two sites.
+
+The static drop limit of 2% of each rail is shared between the levels:
+0.5% in the bank and 1.5% at the top (Firecrest-PB specification, section
+Power). The drops add, so a bank cell sees at most 1.61% of the 2% on ``VDD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Share
+     - Static drop
+     - Run
+   * - bank (r15)
+     - ``VDD``, ``VSS``
+     - 0.5%
+     - 0.38%
+     - s03
+   * - top (t20)
+     - ``VDD``
+     - 1.5%
+     - 1.23% (8.6 mV)
+     - s03
+   * - top (t20)
+     - ``VSS``
+     - 1.5%
+     - 1.03%
+     - s03
+   * - top (t20)
+     - ``VDD_SENSOR``
+     - 1.5%
+     - 0.08%
+     - s03
+
+The 2% counts from the bump sites, so the drop in the bumps, the package
+and the chip's supplies comes on top of it.
+
+Sign-off's power check gives 599.4 mW for the whole block on the testbench's
+sustained workload at TT (s03), and s04 recorded 599.7 mW. The eight banks
+take 537.9 mW of it (67.2 mW each in r15, about half of it the SRAMs'
+assumed 34.5 mW), the sensor its assumed 1 mW, and the top's own cells
+about 60 mW. The activity comes from a simulation without cell delays, so
+glitch power is left out. At 0.7 V the block draws about 0.86 A.
+
+Clocks
+------
+
+``clk`` enters at the west edge beside the strip, and its tree runs along
+the strip to the top's registers and to each bank's clock pin. ``sens_clk``
+enters at the north edge and runs down the sensor column. The two clocks are
+asynchronous, and the block's own synchronizers carry the sensor codes
+across (Firecrest-PB specification, section Clocks and modes).
+
+Insertion delays are counted from the input of the ``BUFx4_ASAP7_75t_R``
+that the SDCs assume at each clock pin to the clock pins of the top's
+registers (the 6,804 ``clk`` flops and 47 ``sens_clk`` flops, without clock
+gates), midway between early and late arrival. The means are sign-off's
+clock figures of s04. The ranges were read with OpenSTA in OpenROAD on the
+routed top of s04 with sign-off's SS and FF parasitics and the functional
+SDC, and the means agree with sign-off's. The TT ranges were not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Earliest to latest (ps)
+   * - ``clk``
+     - SS
+     - 565.2
+     - 553.2 to 587.9
+   * - ``clk``
+     - TT
+     - 422.3
+     - not read
+   * - ``clk``
+     - FF
+     - 338.3
+     - 323.3 to 359.9
+   * - ``sens_clk``
+     - SS
+     - 251.9
+     - 251.6 to 252.3
+   * - ``sens_clk``
+     - TT
+     - 183.9
+     - not read
+   * - ``sens_clk``
+     - FF
+     - 144.6
+     - 144.1 to 145.0
+
+The banks' flops sit behind their own trees. Flat timing across both levels
+(``make flat-timing``, s04) times them together with the top's registers and
+passes at SS and FF. The hand-off's ``budgets.rst`` gives the insertion
+delays measured on the layout that the hand-off comes from, and its figures
+take precedence wherever the two differ.
+
+Every port budget counts from the mean arrival at the registers, not from
+the clock pin. The chip's tree must therefore reach the ``clk`` pin earlier
+than the neighbours' flops by the mean insertion delay. The Liberty models
+carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+on ``clk`` and ``sens_clk``, so a clock tree tool that reads them balances
+the pin by itself. Otherwise the pin's insertion delay is set by hand to the
+mean above.
+
+For example, suppose the chip's tree clocks the packet processor's flops at
+900 ps at SS. It should then reach the driver of the ``clk`` pin at
+900 − 565 = 335 ps. A write beat launched by those flops has its 400 ps
+to reach the pin, and the block keeps the remaining 600 ps less the 30 ps
+setup uncertainty. Flops of the neighbour that are clocked 10 ps later than
+the block's mean take 10 ps from the 400 ps. Flops clocked 10 ps earlier
+need at least 10 ps of clock-to-output and wire delay to the pin, because
+the block's hold check lets its inputs change right at its mean arrival
+(0 ps minimum).
+
+Port budgets
+------------
+
+The budgets in the table are the time taken outside the block, from the mean
+clock arrival, as ``flow/pb_top/pb_top_func.sdc`` sets them. The minimum
+delay is 0 ps on every port. Every input, the clocks included, is driven by
+a ``BUFx4_ASAP7_75t_R``, and every output drives 4.0 fF. A chip that loads
+an output more, or drives an input with a weaker cell or a long wire, must
+time the pin again. Both modes add 30 ps setup and 10 ps hold uncertainty
+and 5% early and late derates on cells and nets. With these budgets the
+top's worst setup slack at SS was +19.3 ps and its worst hold slack at FF
++19.3 ps in s03 (+20.0 ps and +19.3 ps in s04).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Input (ps)
+     - Outputs
+     - Output (ps)
+   * - write ports
+     - ``wrN_valid``, ``wrN_data``
+     - 400
+     - ``wrN_ready``
+     - 400
+   * - read requests
+     - ``rqN_valid``, ``rqN_handle``
+     - 450
+     - ``rqN_ready``
+     - 450
+   * - read data
+     -
+     -
+     - ``rdN_valid``, ``rdN_data``
+     - 450
+   * - handles
+     - ``hdN_ready``
+     - 500
+     - ``hdN_valid``, ``hdN_handle``
+     - 500
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 550
+     - ``reg_ack``, ``reg_rdata``
+     - 550
+   * - reset
+     - ``rst_n``
+     - 500
+     -
+     -
+   * - scan, chains 0 to 39
+     - ``scan_in``
+     - 500
+     - ``scan_out``
+     - 500
+   * - sensor side (``sens_clk``)
+     - ``sens_rst_n``, ``scan_in[40]``
+     - 10,000
+     - ``scan_out[40]``
+     - 10,000
+
+``rst_n`` gets half the cycle because it fans out from the chip's reset flop
+to the whole ``clk`` domain. In the functional mode the scan ports are timed
+as five-cycle multicycle paths, since they carry data only in shift (see
+Scan). In the shift mode (``flow/pb_top/pb_top_shift.sdc``) the functional
+ports keep the same budgets in ps, because the neighbours' timing does not
+scale with the scan clock, and the scan ports of chains 0 to 39 get
+2,500 ps, half the shift period, each way.
+
+Both SDCs take the mean arrival from the sign-off command's helper
+(``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival``), which refers the
+port delays to the register nearest the mean arrival once the tree is
+built. A chip flow without that helper must refer the budgets to the mean
+insertion delay above in some other way, for example as a clock latency on
+the virtual clock of its port constraints.
+
+Resets
+------
+
+Both resets are synchronous and active low, so each must come from a flop of
+its own clock domain, ``rst_n`` from a ``clk`` flop and ``sens_rst_n`` from
+a ``sens_clk`` flop. The Firecrest-PB interface, section Resets, gives the
+full timing, summarised here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - clears every ``clk`` register but the sensor flag synchronizer (all
+       rows free, queues, beats and handles in flight, counters, the
+       ``SENSOR`` copy). All readies, valids and ``reg_ack`` are low, and
+       the sensor side runs on.
+   * - ``sens_rst_n``
+     - 2 ``sens_clk`` cycles
+     - clears every ``sens_clk`` register. The ``clk`` side runs on, and
+       ``SENSOR`` bit 31 reads 0.
+
+At power-up both are asserted together, and ``rst_n`` stays low for at least
+16 ``clk`` cycles after ``sens_rst_n`` has been low for two ``sens_clk``
+edges. ``rst_n`` passes two register stages inside the block. With E the
+first edge that samples it low and F the first that samples it high, the
+readies and ``hdN_valid`` are low from E+1, ``rdN_valid`` and ``reg_ack``
+from E+2, and the ports take transfers again in the cycle that starts at
+F+2. The queue manager must drop every handle taken before that cycle.
+
+Scan
+----
+
+Every register is a scan flop, and every clock gate is the ASAP7 ICG with
+its test enable on ``scan_en``. The 41 chains are numbered as the bits of
+``scan_in`` and ``scan_out``. The lengths and polarities below were traced
+on the routed netlists by ``make scan-shift`` in s04
+(``scripts/scan_chains.py`` traces the chains, and ``tools/scan_shift.mk``
+shifts a pattern through each one in the simulator).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Polarity
+   * - 4b (bank *b*)
+     - ``clk``
+     - 889
+     - inverting
+   * - 4b+1 to 4b+3 (bank *b*)
+     - ``clk``
+     - 890
+     - non-inverting
+   * - 32, 34, 36, 38
+     - ``clk``
+     - 850
+     - non-inverting
+   * - 33, 35, 37, 39
+     - ``clk``
+     - 851
+     - inverting
+   * - 40
+     - ``sens_clk``
+     - 47
+     - inverting
+
+In shift ``scan_en`` is high, ``clk`` runs at 200 MHz and ``sens_clk`` at
+its 50 MHz, so one load of the longest chain takes 890 cycles (4.45 us).
+Chain 40 needs ``sens_clk`` running during shift. ``scan_en`` is held by
+case analysis in both SDCs (0 in the functional mode, 1 in shift) and is not
+timed, so the tester changes it only while the clocks are stopped, or the
+chip times it in its own test constraints. While ``scan_en`` is low,
+``scan_in`` is not read and ``scan_out`` follows the last flop of its chain
+(Firecrest-PB interface, section Scan). ``make scan-paths`` proves on the
+routed netlists that ``scan_in`` reaches only scan inputs, that every scan
+enable comes from the ``scan_en`` port and that ``scan_out`` is driven only
+from flops, which is what the multicycle paths of the functional SDC rely on.
+No capture patterns were generated for the block.
+
+Sensor
+------
+
+The sensor (24 by 30 um) sits at (341.472, 325.45) to (365.472, 355.45) in
+the block. Its keep-out, the sensor and its 5 um halo, is (336.472, 320.45)
+to (370.472, 360.45). It holds no cells, and no signal wires but the
+sensor's own code nets and its clock. ``make check-targets`` confirms this
+on the routed top of s04 (71,794 routed signal nets read, none crossing).
+The abstract obstructs the keep-out with the rest of the block, so the chip
+needs only to keep signal wires of its bump layer off it.
+
+The sensor's views are ``views/pvt_sensor/pvt_sensor.lef``, its Liberty views
+``pvt_sensor_slow.lib``, ``pvt_sensor_typ.lib`` and ``pvt_sensor_fast.lib``
+beside it (written by ``views/pvt_sensor/generate.tcl``), and the simulation
+model ``models/pvt_sensor.sv``. Its pins are on M5 along its south edge at
+0.96 um pitch, and its supply pins are seven M6 stripes of ``VSS`` and
+``VDD_SENSOR``. The codes are valid 3,000 ps after the clock edge at SS
+(Firecrest-PB specification, section Sensor views).
+
+What the models rest on
+-----------------------
+
+The top's and the bank's Liberty views are timing models written by the
+layout tool at each corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C),
+each corner in a session of its own. Each reads the routed level with the
+layout flow's own parasitics and the functional SDC without its driving
+cells. The models therefore know only the functional mode, and they carry
+that SDC's uncertainties and derates. We have not checked how far these are
+folded into the arcs, so the chip team should check before it adds its own
+derates. The flow's parasitics read paths up to 50 ps slower than sign-off's
+extraction (in s03, 802.8 ps against 754.1 ps on the write bus into bank 0),
+so the models lean to the pessimistic side.
+
+The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. Each has
+one Liberty view, at a typical corner (0.7 V, 25 C), which the flow uses at
+every corner, and no layout. Every path through an SRAM is therefore an
+estimate at SS and FF, and the SRAM power is the assumed 4 mW per 256x128
+and 2.5 mW per 256x64. The sensor's views were written from the analog
+sheet, which gives the size, the clock and the 3 ns code timing. The rest
+of them (typical and fast timing, pin loads and drive) was chosen as the
+specification's section Sensor views lists, and its power is an assumed
+1 mW. The power and drop figures above are estimates for the same reasons.
+
+For chip sign-off, the SRAM and sensor cells must be replaced by the real
+macros' layouts and views, and the block timed again with them.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off to ``build/handoff/``, and
+``make signoff`` runs it after its checks, so the views come from layouts
+that have just passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - For
+   * - ``gds/pb_top.gds``
+     - the layout with the banks merged in. The sensor and the SRAMs are
+       empty cells that the chip fills with the real macros.
+   * - ``lef/pb_top.lef``
+     - placement and routing: outline, pins, supply pins and the
+       obstruction of M1 to M9
+   * - ``lib/pb_top_{slow,typ,fast}.lib``
+     - timing of the block as one cell at SS, TT and FF
+   * - ``netlist/pb_top.v``, ``netlist/pb_bank.v``
+     - the routed netlists, for flat timing, LVS and gate-level simulation
+   * - ``spef/pb_top_{SS,TT,FF}.spef``, ``spef/pb_bank_{SS,TT,FF}.spef``
+     - sign-off's extraction. ASAP7 has one set of RC rules, so the three
+       files of a level are alike.
+   * - ``sdc/pb_top_func.sdc``, ``sdc/pb_top_shift.sdc``
+     - the block's constraints by mode, for the budgets and exceptions
+   * - ``budgets.rst``
+     - port budgets and the insertion delays measured on these layouts
+   * - ``sensor/``
+     - ``pvt_sensor.lef``, ``pvt_sensor_{slow,typ,fast}.lib`` and
+       ``pvt_sensor.sv``, for flat runs and simulation of the chip
+   * - ``pins.csv``
+     - the pins in edge order, for the neighbours' pin plans
+   * - ``manifest.rst``
+     - the list of the hand-off's files
+
+To time the block flat in OpenSTA, the netlists are read with the kit's,
+the SRAMs' and the sensor's Liberty views, and each bank instance gets the
+bank's SPEF, as ``scripts/flat_timing.tcl`` does::
+
+    read_verilog pb_top.v
+    read_verilog pb_bank.v
+    link_design pb_top
+    read_spef pb_top_SS.spef
+    foreach bank [get_cells -hierarchical -filter "ref_name == pb_bank"] {
+        read_spef -path [get_full_name $bank] pb_bank_SS.spef
+    }
