@@ -186,7 +186,7 @@ signoff:
 	cmp build/pb_top/results/bump_sources.toml flow/pb_top/bump_sources.toml
 	signoff run signoff/pb_top.toml --out build/signoff/pb_top $(SIGNOFF_ARGS)
 	$(MAKE) signoff-checks
-	$(MAKE) handoff
+	$(MAKE) LEVEL=pb_top handoff
 
 signoff-checks:
 	@status=0; \
@@ -207,7 +207,7 @@ HANDOFF_SOURCES := build/pb_top/results/6_final.gds build/pb_top/results/6_final
   views/pvt_sensor/pvt_sensor.lef $(foreach c,slow typ fast,views/pvt_sensor/pvt_sensor_$(c).lib) models/pvt_sensor.sv
 HANDOFF_VIEWS := scripts/handoff/views.py
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LIB_NOTE := /* Estimate: the bank SRAMs have a single Liberty view, at the typical corner, which every corner of this model uses. */
+LIB_NOTE := /* Estimate: the bank SRAMs have a single Liberty view, at 0.7 V and 25 C, which the bank views read at every corner with derates. */
 
 .PHONY: handoff check-handoff
 handoff:
@@ -226,11 +226,27 @@ handoff:
 	$(PYTHON) $(HANDOFF_VIEWS) budgets $(HANDOFF)/budgets.rst build/signoff/pb_top/report.json \
 	  signoff/pb_bank.toml flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc
 	$(KLAYOUT_PYTHON) scripts/handoff/manifest.py $(HANDOFF) build/pb_top/results/6_final.gds > $(HANDOFF)/manifest.rst
-	$(MAKE) --no-print-directory check-handoff
+	$(MAKE) --no-print-directory LEVEL=pb_top check-handoff
+
+# The slow model's arcs at ports of every interface, against the routed top
+# timed at SS with sign-off's parasitics
+ARC_PORTS := wr0_data[0] wr0_valid wr0_ready wr1_data[551] rd0_data[0] rd0_valid rd1_data[551] \
+  hd0_handle[0] hd0_valid hd1_ready rq0_handle[0] rq1_valid rq0_ready reg_req reg_addr[0] reg_write reg_ack reg_rdata[0]
+STA ?= sta
 
 check-handoff:
+	@test "$(LEVEL)" = pb_top || { echo "check-handoff: run it with LEVEL=pb_top"; exit 1; }
 	$(PYTHON) $(HANDOFF_VIEWS) check build/pb_top/results/6_final.def $(HANDOFF)/lef/pb_top.lef $(HANDOFF)/pins.csv \
 	  | tee $(HANDOFF)/check.log
+	mkdir -p $(HANDOFF)/arcs
+	sed '/set_driving_cell/d' flow/pb_top/pb_top_func.sdc > $(HANDOFF)/arcs/model.sdc
+	ARCS_LIBS='$(SLOW_LIBS) views/pvt_sensor/pvt_sensor_slow.lib' ARCS_NETLIST=build/pb_top/results/6_final.v \
+	  ARCS_SDC=$(HANDOFF)/arcs/model.sdc ARCS_SPEF=build/signoff/pb_top/parasitics/SS.spef \
+	  ARCS_OUT=$(HANDOFF)/arcs/routed.txt ARCS_PORTS='$(ARC_PORTS)' \
+	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/arcs.tcl > $(HANDOFF)/arcs/sta.log 2>&1 \
+	  || { grep -v 1212 $(HANDOFF)/arcs/sta.log | tail -20; exit 1; }
+	$(PYTHON) $(HANDOFF_VIEWS) arcs $(HANDOFF)/lib/pb_top_slow.lib $(HANDOFF)/arcs/routed.txt 1000 \
+	  | tee -a $(HANDOFF)/check.log
 
 # Protocol models of the bank, outside CI (about four minutes)
 .PHONY: model

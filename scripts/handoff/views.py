@@ -244,6 +244,73 @@ def write_budgets(out_path, top_report, bank_toml, sdc_paths):
     print(f"handoff: budgets written to {out_path}")
 
 
+# Slow model against the routed top
+# The models come from the layout flow's own extraction and the routed top is
+# timed here with sign-off's, whose clock tree reads about 15 ps slower, so
+# the arcs may differ by that much and a little more.
+ARC_TOLERANCE_PS = 20.0
+
+
+def liberty_pin(text, pin):
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        fail(f"no pin {pin} in the model")
+    ends = [e for e in (text.find("\n    pin(", start + 10), text.find("\n    bus(", start + 10)) if e > 0]
+    return text[start:min(ends) if ends else len(text)]
+
+
+def first_value(block, table):
+    match = re.search(table + r"\(\w+\) \{\s*values\(\"([-\d.]+)", block)
+    if not match:
+        fail(f"no {table} table in the model's block")
+    return float(match.group(1))
+
+
+def arcs(lib_path, timing_path, period_ps):
+    text = open(lib_path).read()
+    measured = {}
+    with open(timing_path) as timing:
+        for line in timing:
+            fields = line.split()
+            if len(fields) != 4:
+                fail(f"unparsed line in {timing_path}: {line.strip()}")
+            measured[tuple(fields[:3])] = float(fields[3])
+    if not measured:
+        fail(f"no timing in {timing_path}")
+    failures = 0
+    for port in sorted({key[0] for key in measured}):
+        groups = re.split(r"\n\s*timing\(\) \{", liberty_pin(text, port))[1:]
+        for kind in ("setup", "max", "min"):
+            for edge in ("rise", "fall"):
+                if (port, kind, edge) not in measured:
+                    continue
+                sta = measured[(port, kind, edge)]
+                if kind == "setup":
+                    group = [g for g in groups if "timing_type : setup_rising" in g]
+                    if not group:
+                        fail(f"no setup arc at {port}")
+                    model = first_value(group[0], f"{edge}_constraint")
+                    routed = period_ps - sta
+                    what = "setup constraint"
+                else:
+                    edges = [g for g in groups if "timing_type : rising_edge" in g]
+                    early = [g for g in edges if "sdf_cond" in g]
+                    late = [g for g in edges if "sdf_cond" not in g]
+                    group = early if kind == "min" else late
+                    if not group:
+                        fail(f"no {kind} clock-to-output arc at {port}")
+                    model = first_value(group[0], f"cell_{edge}")
+                    routed = sta
+                    what = f"clock to output, {'early' if kind == 'min' else 'late'}"
+                difference = model - routed
+                ok = abs(difference) <= ARC_TOLERANCE_PS
+                failures += 0 if ok else 1
+                print(f"{'PASS' if ok else 'FAIL'}  {port} {what} {edge}: model {model:.1f} ps, "
+                      f"routed {routed:.1f} ps, difference {difference:+.1f} (tolerance {ARC_TOLERANCE_PS:.0f})")
+    print(f"check-handoff arcs: {'FAIL' if failures else 'PASS'} ({failures} failed)")
+    return 1 if failures else 0
+
+
 # Check
 def check(def_path, lef_path, pins_path):
     failures = 0
@@ -304,7 +371,7 @@ def check(def_path, lef_path, pins_path):
 
 def main():
     if len(sys.argv) < 2:
-        fail("usage: views.py pins|lef|budgets|check ...")
+        fail("usage: views.py pins|lef|budgets|arcs|check ...")
     command, arguments = sys.argv[1], sys.argv[2:]
     if command == "pins" and len(arguments) == 2:
         write_pins(*arguments)
@@ -313,6 +380,8 @@ def main():
     elif command == "budgets" and len(arguments) == 5:
         out, report, bank, func, shift = arguments
         write_budgets(out, report, bank, [("func", func), ("shift", shift)])
+    elif command == "arcs" and len(arguments) == 3:
+        sys.exit(arcs(arguments[0], arguments[1], float(arguments[2])))
     elif command == "check" and len(arguments) == 3:
         sys.exit(check(*arguments))
     else:
