@@ -461,12 +461,16 @@ The top's and the bank's Liberty views are timing models written by the
 layout tool at each corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C),
 each corner in a session of its own. Each reads the routed level with the
 layout flow's own parasitics and the functional SDC without its driving
-cells. The models therefore know only the functional mode, and they carry
-that SDC's uncertainties and derates. We have not checked how far these are
-folded into the arcs, so the chip team should check before it adds its own
-derates. The flow's parasitics read paths up to 50 ps slower than sign-off's
-extraction (in s03, 802.8 ps against 754.1 ps on the write bus into bank 0),
-so the models lean to the pessimistic side.
+cells. The models therefore know only the functional mode. Their setup arcs
+carry the SDC's 5% derates and leave out its 30 ps setup uncertainty, and
+their clock-to-output arcs carry no derate, so the chip adds its own
+uncertainty and its output derates. ``make handoff`` holds the slow model's
+arcs at 18 ports of every interface against the routed top, timed at SS with
+sign-off's parasitics, and they agree within 20 ps. The setup constraints of
+the model are up to 18 ps larger (pessimistic) and its clock-to-output delays
+up to 13 ps smaller, because the models come from the flow's own extraction,
+whose clock tree reads about 15 ps faster than sign-off's (``check.log`` of
+the hand-off gives every figure).
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. Each has
 one Liberty view, at a typical corner (0.7 V, 25 C), which the flow uses at
@@ -486,7 +490,10 @@ Hand-off views
 
 ``make handoff`` writes the hand-off to ``build/handoff/``, and
 ``make signoff`` runs it after its checks, so the views come from layouts
-that have just passed.
+that have just passed. It then checks the views against the routed DEF: every
+LEF pin on its layer and rectangle, the south pins in the neighbours' order,
+the supply pins on M8 and M9 only, and the slow model's arcs against the
+routed top. ``make signoff`` fails where the check fails.
 
 .. list-table::
    :header-rows: 1
@@ -497,8 +504,8 @@ that have just passed.
      - the layout with the banks merged in. The sensor and the SRAMs are
        empty cells that the chip fills with the real macros.
    * - ``lef/pb_top.lef``
-     - placement and routing: outline, pins, supply pins and the
-       obstruction of M1 to M9
+     - placement and routing: outline, signal pins, the supply pins on M8
+       and M9 and the obstruction of M1 to M9
    * - ``lib/pb_top_{slow,typ,fast}.lib``
      - timing of the block as one cell at SS, TT and FF
    * - ``netlist/pb_top.v``, ``netlist/pb_bank.v``
@@ -517,6 +524,8 @@ that have just passed.
      - the pins in edge order, for the neighbours' pin plans
    * - ``manifest.rst``
      - the list of the hand-off's files
+   * - ``check.log``
+     - the check of the views against the routed layout
 
 To time the block flat in OpenSTA, the netlists are read with the kit's,
 the SRAMs' and the sensor's Liberty views, and each bank instance gets the
