@@ -43,6 +43,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include tools/scan_shift.mk
 include tools/flat_timing.mk
+include tools/mutant_runs.mk
 
 # Stage inputs
 # Synthesis takes the design file's RTL list, by name, and not its bench

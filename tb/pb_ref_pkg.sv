@@ -504,9 +504,11 @@ package pb_ref_pkg;
     offered[bank][row] &= ~mask;
   endfunction
 
-  // Counter events and restarts, by cycle
+  // Counter events and restarts, by cycle. A restart sets the count to its
+  // start value: zero after a clear or rst_n, or what the testbench deposited.
   int counter_events [COUNT_LOGS][$];
   int counter_start [COUNT_LOGS][$];
+  logic [31:0] counter_start_value [COUNT_LOGS][$];
 
   function automatic void count_event(int counter, int cycle);
     if (cycle < 0)
@@ -516,27 +518,35 @@ package pb_ref_pkg;
     counter_events[counter][cycle]++;
   endfunction
 
-  function automatic void counter_restart(int counter, int cycle);
+  function automatic void counter_preset(int counter, int cycle, logic [31:0] value);
     counter_start[counter].push_back(cycle);
+    counter_start_value[counter].push_back(value);
+  endfunction
+
+  function automatic void counter_restart(int counter, int cycle);
+    counter_preset(counter, cycle, '0);
   endfunction
 
   function automatic void counters_reset(int reset_cycle);
     for (int counter = 0; counter < COUNT_LOGS; counter++) begin
       for (int cycle = reset_cycle; cycle < counter_events[counter].size(); cycle++)
         counter_events[counter][cycle] = 0;
-      counter_start[counter].push_back(reset_cycle + 1);
+      counter_preset(counter, reset_cycle + 1, '0);
     end
   endfunction
 
-  // Counter value after the edge that ends a cycle
+  // Counter value after the edge that ends a cycle. Of two restarts in one
+  // cycle the later one holds.
   function automatic logic [31:0] counter_value(int counter, int cycle);
     int start;
     logic [31:0] sum;
     start = 0;
-    for (int index = 0; index < counter_start[counter].size(); index++)
-      if (counter_start[counter][index] <= cycle && counter_start[counter][index] > start)
-        start = counter_start[counter][index];
     sum = 0;
+    for (int index = 0; index < counter_start[counter].size(); index++)
+      if (counter_start[counter][index] <= cycle && counter_start[counter][index] >= start) begin
+        start = counter_start[counter][index];
+        sum = counter_start_value[counter][index];
+      end
     for (int at = start; at <= cycle && at < counter_events[counter].size(); at++)
       sum += 32'(counter_events[counter][at]);
     return sum;

@@ -1943,6 +1943,10 @@ module pb_top_tb;
     finish_test();
   endtask
 
+`ifdef PB_BENCH_DEPOSIT
+`include "pb_top_deposit.svh"
+`endif
+
   initial begin
     for (int port = 0; port < 2; port++) begin
       wr_data[port] = '0;
@@ -1975,6 +1979,9 @@ module pb_top_tb;
       "registers": test_registers();
       "resets": test_resets();
       "sensor": test_sensor();
+`ifdef PB_BENCH_DEPOSIT
+      "counter_carry": test_counter_carry();
+`endif
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
