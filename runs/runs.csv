@@ -40,3 +40,5 @@ s04,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,,
 s04,pb_top,signoff,sign-off (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s04_signoff.rst
 s05,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,21405,s05_rebuild.rst
 s05,pb_top,signoff,sign-off (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s05_rebuild.rst
+s06,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,21405,s06_release.rst
+s06,pb_top,signoff,sign-off (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s06_release.rst
