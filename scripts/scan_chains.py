@@ -2,6 +2,8 @@
 """Trace the scan chains of a routed netlist and give their lengths and polarities."""
 
 import argparse
+import csv
+import os
 import re
 import sys
 from collections import defaultdict
@@ -294,6 +296,8 @@ class Tracer:
         module = self.netlist.modules[module_name]
         drivers = self.driver_map(module)
         flops = []
+        paths = []
+        downstream = []
         inverters = 0
         clocks = set()
         seen = set()
@@ -314,7 +318,12 @@ class Tracer:
             cell, name, pins = module.instances[index]
             if cell in self.netlist.modules:
                 inner = self.segment(cell, pin)
-                flops.extend(f"{name}/{flop}" for flop in inner["flops"])
+
+                # The walk collects flops from scan_out backwards while the
+                # cached inner segment is in shift order, so it joins reversed.
+                flops.extend(f"{name}/{flop}" for flop in reversed(inner["flops"]))
+                paths.extend((name,) + path for path in reversed(inner["paths"]))
+                downstream.extend(inverters + count for count in reversed(inner["downstream"]))
                 inverters += inner["inverters"]
                 for clock in inner["clocks"]:
                     outer = self.connection(pins, clock)
@@ -332,7 +341,9 @@ class Tracer:
                     raise TraceError(f"{module_name}: chain of {out_bit} loops at flop {name}")
                 seen.add(index)
                 flops.append(name)
+                paths.append((name,))
                 inverters += 1
+                downstream.append(inverters)
                 if cell.startswith("SDFL"):
                     raise TraceError(f"{module_name}: falling-edge flop {name} on the chain of {out_bit}")
                 clocks.add(self.clock_port(module, pins["CLK"][0]))
@@ -346,8 +357,14 @@ class Tracer:
         else:
             raise TraceError(f"{module_name}: chain of {out_bit} runs in a loop of buffers")
         flops.reverse()
+        paths.reverse()
+        downstream.reverse()
         self.chained[module_name].update(seen)
-        result = {"flops": flops, "inverters": inverters, "clocks": clocks, "input": driver[1]}
+
+        # downstream counts the inversions from each flop's SI to this
+        # segment's output, so it holds however the segment is entered
+        result = {"flops": flops, "paths": paths, "downstream": downstream, "inverters": inverters,
+                  "clocks": clocks, "input": driver[1]}
         self.segments[key] = result
         return result
 
@@ -356,6 +373,128 @@ class Tracer:
         module = self.netlist.modules[module_name]
         return [name for index, (cell, name, _) in enumerate(module.instances)
                 if re.match(r"SDF[HL]", cell) and index not in self.chained[module_name]]
+
+
+SHIFT_PERIODS_PS = {"clk": 5000, "sens_clk": 20000}
+
+
+def instance_path(levels):
+    """Hierarchical flop name with '/' between levels and the escapes dropped."""
+    names = [level[1:] if level.startswith("\\") else level for level in levels]
+    for name in names:
+        if not name or any(character in name for character in '\\",'):
+            raise TraceError(f"flop {'/'.join(levels)} has a level name that a path cannot carry")
+
+    # Flattened names such as \u_write_bus.g_tap[0].u_tap/select[1]$_SDFF_PP0_
+    # hold a '/' of their own, which is escaped to keep the levels apart.
+    return "/".join(name.replace("/", "\\/") for name in names)
+
+
+def spans(numbers):
+    """Chain numbers as ranges, such as 0 to 39."""
+    groups = []
+    for number in sorted(numbers):
+        if groups and number == groups[-1][1] + 1:
+            groups[-1][1] = number
+        else:
+            groups.append([number, number])
+    return ", ".join(f"{first} to {last}" if last > first else str(first) for first, last in groups)
+
+
+def write_stil(path, top, chains, netlists, origin):
+    clocks = sorted({chain["clock"] for chain in chains})
+    scan_in = [f'"scan_in[{chain["bit"]}]"' for chain in chains]
+    scan_out = [f'"scan_out[{chain["bit"]}]"' for chain in chains]
+    lines = ["STIL 1.0;", "",
+             f"// {origin}",
+             "// Instance paths put '/' between hierarchy levels and drop the backslash of the",
+             "// netlist's escaped names, so dots and brackets within a level belong to its name.",
+             "// A '/' within a level name, as in some names flattened by synthesis, is written '\\/'.",
+             "// ScanCells lists each chain from scan_in to scan_out. A '!' marks a cell that",
+             "// holds the complement of the cell before it, or of ScanIn for the first cell.",
+             "// The shift protocol is in protocol.rst beside this file.", "",
+             "Header {",
+             f'  Title "{top} scan chains";']
+    lines += [f'  Source "{netlist}";' for netlist in netlists]
+    lines += ["}", "", "Signals {"]
+    lines += [f'  "{clock}" In;' for clock in clocks]
+    lines += ['  "scan_en" In;']
+    lines += [f"  {name} In;" for name in scan_in]
+    lines += [f"  {name} Out;" for name in scan_out]
+    lines += ["}", "", "SignalGroups {",
+              "  \"scan_inputs\" = '" + " + ".join(scan_in) + "';",
+              "  \"scan_outputs\" = '" + " + ".join(scan_out) + "';",
+              "  \"shift_clocks\" = '" + " + ".join(f'"{clock}"' for clock in clocks) + "';",
+              "}", "", "ScanStructures {"]
+    for chain in chains:
+        lines += [f'  ScanChain "chain_{chain["bit"]}" {{',
+                  f'    ScanLength {chain["length"]};',
+                  f'    ScanIn "scan_in[{chain["bit"]}]";',
+                  f'    ScanOut "scan_out[{chain["bit"]}]";',
+                  f'    ScanInversion {chain["inverts"]};',
+                  f'    ScanMasterClock "{chain["clock"]}";',
+                  "    ScanCells"]
+        previous = 0
+        for name, polarity in zip(chain["names"], chain["polarities"]):
+            lines.append(f'      {"!" if polarity != previous else " "}"{name}"')
+            previous = polarity
+        lines += ["    ;", "  }"]
+    lines += ["}", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def write_csv(path, chains, origin):
+    with open(path, "w", newline="") as handle:
+        handle.write(f"# {origin}\n")
+        handle.write("# Flops in shift order, position 0 nearest scan_in. Polarity 1 marks a flop that\n")
+        handle.write("# holds the complement of the bit driven on scan_in. Instance paths put '/' between\n")
+        handle.write("# levels, drop the netlist's escapes and write a '/' within a level as '\\/'.\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["chain", "position", "instance", "polarity"])
+        for chain in chains:
+            for position, (name, polarity) in enumerate(zip(chain["names"], chain["polarities"])):
+                writer.writerow([chain["bit"], position, name, polarity])
+
+
+def write_protocol(path, top, chains, origin):
+    by_clock = defaultdict(list)
+    for chain in chains:
+        by_clock[chain["clock"]].append(chain)
+    title = f"{top} scan shift protocol"
+    lines = [f".. {origin}", "", title, "=" * len(title), "",
+             f"``{top}.stil`` and ``{top}_chains.csv`` describe the chains. The STIL file",
+             "holds no procedures, because one shift loop cannot pulse the two clocks at",
+             "their own periods, so the shift is described here.", "",
+             "Clocks", "------", "",
+             ".. list-table::", "   :header-rows: 1", "",
+             "   * - Clock", "     - Period in shift", "     - Chains", "     - Longest chain",
+             "     - One load"]
+    for clock in sorted(by_clock):
+        period = SHIFT_PERIODS_PS[clock]
+        longest = max(chain["length"] for chain in by_clock[clock])
+        lines += [f"   * - ``{clock}``", f"     - {period} ps",
+                  f"     - {spans(chain['bit'] for chain in by_clock[clock])}",
+                  f"     - {longest} flops", f"     - {longest * period / 1000:g} ns"]
+    lines += ["", "Shift", "-----", "",
+              "Stop both clocks, set ``scan_en`` to 1 and start them again. The shift",
+              "constraints hold ``scan_en`` by case analysis and do not time it, so it",
+              "changes only while the clocks are stopped. Both clocks may run together,",
+              "as in the block's shift simulation, which drives ``scan_in`` and samples",
+              "``scan_out`` at each falling edge of the chain's clock.", "",
+              "Every rising edge moves the bits one flop towards ``scan_out``, and",
+              "``scan_out`` shows the last flop of its chain before the first edge. A chain",
+              "of L flops needs L edges of its clock for a load, so the data of a shorter",
+              "chain on the same clock is padded at its start. The scan flops have no",
+              "asynchronous reset, and the shift simulation holds ``rst_n`` and",
+              "``sens_rst_n`` high.", "",
+              "Polarity", "--------", "",
+              "After a load of L edges, the flop at position k (0 nearest ``scan_in``) holds",
+              "the bit that edge L - 1 - k took from ``scan_in``, counting edges from 0, or",
+              "its complement where the flop's polarity is 1. A value v held in a flop of",
+              "polarity p leaves at ``scan_out`` as v XOR p XOR the chain's ScanInversion.", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
 
 
 def main():
@@ -368,6 +507,8 @@ def main():
     parser.add_argument("--include", help="SystemVerilog include written for the testbench")
     parser.add_argument("--report", help="text report with the ends of every chain")
     parser.add_argument("--flops", help="every chain's flops, scan input first")
+    parser.add_argument("--describe", metavar="FOLDER",
+                        help="folder for the chains as STIL and CSV, with the shift protocol")
     args = parser.parse_args()
 
     netlist = Netlist()
@@ -403,13 +544,20 @@ def main():
             elif clock not in ("clk", "sens_clk"):
                 errors.append(f"chain {bit} is clocked by {', '.join(clocks)}, not by clk or sens_clk alone")
             chains.append({"bit": bit, "length": length, "inverters": segment["inverters"] - length,
-                           "inverts": segment["inverters"] % 2, "clock": clock, "flops": segment["flops"]})
+                           "inverts": segment["inverters"] % 2, "clock": clock, "flops": segment["flops"],
+                           "paths": segment["paths"],
+                           "polarities": [(segment["inverters"] - count) % 2 for count in segment["downstream"]]})
         if not errors:
             for name in list(netlist.modules):
                 if tracer.drivers.get(name) is not None:
                     stray = tracer.unchained(name)
                     if stray:
                         errors.append(f"{name}: {len(stray)} scan flops on no chain, such as {stray[0]}")
+        if args.describe and not errors:
+            if "scan_en" not in top.ports:
+                raise TraceError(f"{args.top} has no scan_en port")
+            for chain in chains:
+                chain["names"] = [instance_path(path) for path in chain["paths"]]
     except (TraceError, OSError) as error:
         print(f"scan_chains: ERROR {error}", file=sys.stderr)
         return 1
@@ -448,6 +596,12 @@ def main():
             for chain in chains:
                 for position, flop in enumerate(chain["flops"]):
                     handle.write(f"{chain['bit']} {position} {flop}\n")
+    if args.describe:
+        origin = f"Generated by scripts/scan_chains.py from {' and '.join(args.netlist)}. Do not edit."
+        os.makedirs(args.describe, exist_ok=True)
+        write_stil(os.path.join(args.describe, f"{args.top}.stil"), args.top, chains, args.netlist, origin)
+        write_csv(os.path.join(args.describe, f"{args.top}_chains.csv"), chains, origin)
+        write_protocol(os.path.join(args.describe, "protocol.rst"), args.top, chains, origin)
     return 0
 
 
