@@ -32,8 +32,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # _TT and _FF; otherwise every corner takes ADDITIONAL_LIBS. The kit holds
 # a second, later SIMPLE library at FF (250407), which the flow's lists
 # leave out; read after the first, it would give its delays to the checks.
-kit_libs = $(foreach v,$(ASAP7_USE_VT),$(filter-out %_250407.lib.gz,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(v)_$(1)_nldm_2*.lib*)))) \
-  $(or $(MACRO_LIBS_$(1)),$(ADDITIONAL_LIBS))
+kit_cell_libs = $(foreach v,$(ASAP7_USE_VT),$(filter-out %_250407.lib.gz,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(v)_$(1)_nldm_2*.lib*))))
+kit_libs = $(call kit_cell_libs,$(1)) $(or $(MACRO_LIBS_$(1)),$(ADDITIONAL_LIBS))
 SLOW_LIBS := $(call kit_libs,SS)
 TYPICAL_LIBS := $(call kit_libs,TT)
 FAST_LIBS := $(call kit_libs,FF)
@@ -44,6 +44,7 @@ include tools/flow.mk
 include tools/scan_shift.mk
 include tools/flat_timing.mk
 include tools/mutant_runs.mk
+include tools/handoff.mk
 
 # Stage inputs
 # Synthesis takes the design file's RTL list, by name, and not its bench
@@ -171,10 +172,12 @@ ci-equivalence:
 
 # Sign-off of both levels from RTL to GDS, the bank first, since the top
 # takes its views and its report, and then the project's own checks. The
-# sign-off command exits 0 on an open verdict, so the checks run after it,
-# every one, and the target fails where one fails. The bump table that
-# sign-off reads must be the one that the top's grid gives.
-SIGNOFF_ARGS ?= --record
+# sign-off command runs with the release bars and compares its figures with
+# the committed runs/signoff.csv; make record renews that file after a
+# change that moves them. The command exits 0 on an open verdict, so the
+# checks run after it, every one, and the target fails where one fails. The
+# bump table that sign-off reads must be the one that the top's grid gives.
+SIGNOFF_ARGS ?= --release
 SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
   LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets LEVEL=pb_bank/cell-kinds LEVEL=pb_top/cell-kinds \
   scan-shift scan-paths flat-timing reset-check
@@ -189,6 +192,11 @@ signoff:
 	$(MAKE) signoff-checks
 	$(MAKE) LEVEL=pb_top handoff
 
+# Figures of a new layout into runs/signoff.csv, to be committed with it
+.PHONY: record
+record:
+	$(MAKE) SIGNOFF_ARGS=--record signoff
+
 signoff-checks:
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -200,54 +208,119 @@ signoff-checks:
 # Hand-off views of the signed-off top, from the routed results of both
 # levels and sign-off's extraction, then their check against the layout
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := SS:slow TT:typ FF:fast
 HANDOFF_SOURCES := build/pb_top/results/6_final.gds build/pb_top/results/6_final.def \
-  build/pb_top/results/6_final.v build/pb_bank/results/6_final.v \
-  $(foreach c,slow typ fast,build/pb_top/abstract/pb_top_$(c).lib) build/pb_top/abstract/pb_top.lef \
+  build/pb_top/results/6_final.v build/pb_bank/results/6_final.v build/pb_top/abstract/pb_top.lef \
+  $(foreach c,slow typ fast,build/pb_bank/abstract/pb_bank_$(c).lib) \
   $(foreach l,pb_top pb_bank,$(foreach c,SS TT FF,build/signoff/$(l)/parasitics/$(c).spef)) \
   build/signoff/pb_top/report.json flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc \
   views/pvt_sensor/pvt_sensor.lef $(foreach c,slow typ fast,views/pvt_sensor/pvt_sensor_$(c).lib) models/pvt_sensor.sv
 HANDOFF_VIEWS := scripts/handoff/views.py
+HANDOFF_RUN = commit $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+HANDOFF_SESSIONS ?= 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LIB_NOTE := /* Estimate: the bank SRAMs have a single Liberty view, at 0.7 V and 25 C, which the bank views read at every corner with derates. */
+STA ?= sta
 
-.PHONY: handoff check-handoff
-handoff:
+.PHONY: handoff handoff-sdc check-handoff check-handoff-sdc check-handoff-arcs check-handoff-scan
+
+handoff: $(SCAN_SHIFT_DIR)/cells/cells.f
 	@for f in $(HANDOFF_SOURCES); do test -s $$f || { echo "handoff: missing $$f"; exit 1; }; done
-	rm -rf $(HANDOFF)
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc sensor)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc sensor scan) $(HANDOFF_WORK)
 	cp build/pb_top/results/6_final.gds $(HANDOFF)/gds/pb_top.gds
 	$(PYTHON) $(HANDOFF_VIEWS) lef build/pb_top/abstract/pb_top.lef $(HANDOFF)/lef/pb_top.lef
-	for c in slow typ fast; do \
-	  { echo '$(LIB_NOTE)'; cat build/pb_top/abstract/pb_top_$$c.lib; } > $(HANDOFF)/lib/pb_top_$$c.lib; done
 	for l in pb_top pb_bank; do cp build/$$l/results/6_final.v $(HANDOFF)/netlist/$$l.v; \
 	  for c in SS TT FF; do cp build/signoff/$$l/parasitics/$$c.spef $(HANDOFF)/spef/$${l}_$$c.spef; done; done
-	cp flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc $(HANDOFF)/sdc/
+	for c in slow typ fast; do \
+	  { echo '$(LIB_NOTE)'; cat build/pb_bank/abstract/pb_bank_$$c.lib; } > $(HANDOFF)/lib/pb_bank_$$c.lib; done
 	cp views/pvt_sensor/pvt_sensor.lef views/pvt_sensor/pvt_sensor_*.lib models/pvt_sensor.sv $(HANDOFF)/sensor/
+	$(MAKE) --no-print-directory LEVEL=pb_top handoff-sdc handoff-models
 	$(PYTHON) $(HANDOFF_VIEWS) pins build/pb_top/results/6_final.def $(HANDOFF)/pins.csv
 	$(PYTHON) $(HANDOFF_VIEWS) budgets $(HANDOFF)/budgets.rst build/signoff/pb_top/report.json \
 	  signoff/pb_bank.toml flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc
+	$(PYTHON) scripts/scan_chains.py --top pb_top --netlist $(HANDOFF)/netlist/pb_top.v --netlist $(HANDOFF)/netlist/pb_bank.v \
+	  $(addprefix --cells ,$(SCAN_CELLS) $(SCAN_TOP_MODELS)) --describe $(HANDOFF)/scan > $(HANDOFF_WORK)/scan_trace.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/scan_trace.log; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/handoff/manifest.py $(HANDOFF) build/pb_top/results/6_final.gds > $(HANDOFF)/manifest.rst
 	$(MAKE) --no-print-directory LEVEL=pb_top check-handoff
 
-# The slow model's arcs at ports of every interface, against the routed top
-# timed at SS with sign-off's parasitics
-ARC_PORTS := wr0_data[0] wr0_valid wr0_ready wr1_data[551] rd0_data[0] rd0_valid rd1_data[551] \
-  hd0_handle[0] hd0_valid hd1_ready rq0_handle[0] rq1_valid rq0_ready reg_req reg_addr[0] reg_write reg_ack reg_rdata[0]
-STA ?= sta
+# Each mode's SDC at each corner, as it applies to the routed top: the port
+# budgets refer to the register clock pin that the mean arrival gives there.
+handoff-sdc:
+	@mkdir -p $(HANDOFF_WORK)
+	@for mode in func shift; do for pair in $(HANDOFF_CORNERS); do echo "$$mode $${pair%:*} $${pair#*:}"; done; done \
+	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'mode=$$0 corner=$$1 view=$$2; \
+	  case $$view in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_LIBS="$$libs" HANDOFF_DEF=build/pb_top/results/6_final.def \
+	  HANDOFF_SPEF=build/signoff/pb_top/parasitics/$$corner.spef HANDOFF_MODE_SDC=flow/pb_top/pb_top_$$mode.sdc \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_RUN="$(HANDOFF_RUN)" \
+	  HANDOFF_OUT=$(HANDOFF)/sdc/pb_top_$${mode}_$$corner.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/handoff/write_sdc.tcl \
+	    > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; exit 1; }'
 
+# Checks of the hand-off from its own files: the LEF and pin order against
+# the routed DEF, the SDCs against sign-off's slacks, the models' arcs
+# against the routed top, and the scan description against the traced chains
 check-handoff:
 	@test "$(LEVEL)" = pb_top || { echo "check-handoff: run it with LEVEL=pb_top"; exit 1; }
+	@status=0; \
 	$(PYTHON) $(HANDOFF_VIEWS) check build/pb_top/results/6_final.def $(HANDOFF)/lef/pb_top.lef $(HANDOFF)/pins.csv \
-	  | tee $(HANDOFF)/check.log
-	mkdir -p $(HANDOFF)/arcs
-	sed '/set_driving_cell/d' flow/pb_top/pb_top_func.sdc > $(HANDOFF)/arcs/model.sdc
-	ARCS_LIBS='$(SLOW_LIBS) views/pvt_sensor/pvt_sensor_slow.lib' ARCS_NETLIST=build/pb_top/results/6_final.v \
-	  ARCS_SDC=$(HANDOFF)/arcs/model.sdc ARCS_SPEF=build/signoff/pb_top/parasitics/SS.spef \
-	  ARCS_OUT=$(HANDOFF)/arcs/routed.txt ARCS_PORTS='$(ARC_PORTS)' \
-	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/arcs.tcl > $(HANDOFF)/arcs/sta.log 2>&1 \
-	  || { grep -v 1212 $(HANDOFF)/arcs/sta.log | tail -20; exit 1; }
-	$(PYTHON) $(HANDOFF_VIEWS) arcs $(HANDOFF)/lib/pb_top_slow.lib $(HANDOFF)/arcs/routed.txt 1000 \
-	  | tee -a $(HANDOFF)/check.log
+	  > $(HANDOFF)/check.log || status=1; \
+	for part in sdc arcs scan; do \
+	  $(MAKE) --no-print-directory LEVEL=pb_top check-handoff-$$part >> $(HANDOFF)/check.log 2>&1 || status=1; \
+	done; \
+	grep -e '^FAIL' -e '^check-handoff' -e 'handoff:' -e 'rror' $(HANDOFF)/check.log; \
+	exit $$status
+
+# Worst setup and hold slack of each mode at each corner, timed from the
+# hand-off's netlist, parasitics, SDC and Liberty, against sign-off's report
+SDC_TOLERANCE_PS := 0.5
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_WORK)
+	@for mode in func shift; do for pair in $(HANDOFF_CORNERS); do echo "$$mode $${pair%:*} $${pair#*:}"; done; done \
+	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'mode=$$0 corner=$$1 view=$$2; \
+	  case $$view in slow) kit="$(call kit_cell_libs,SS)";; typ) kit="$(call kit_cell_libs,TT)";; fast) kit="$(call kit_cell_libs,FF)";; esac; \
+	  CHECK_LIBS="$$kit $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF)/sensor/pvt_sensor_$$view.lib" \
+	  CHECK_NETLIST=$(HANDOFF)/netlist/pb_top.v CHECK_SPEF=$(HANDOFF)/spef/pb_top_$$corner.spef \
+	  CHECK_SDC=$(HANDOFF)/sdc/pb_top_$${mode}_$$corner.sdc CHECK_OUT=$(HANDOFF_WORK)/slack_$${mode}_$$corner.txt \
+	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/check_sdc.tcl > $(HANDOFF_WORK)/slack_$${mode}_$$corner.log 2>&1 \
+	  || { grep -v 1212 $(HANDOFF_WORK)/slack_$${mode}_$$corner.log | tail -20; exit 1; }'
+	$(PYTHON) $(HANDOFF_VIEWS) slacks build/signoff/pb_top/report.json $(HANDOFF_WORK) $(SDC_TOLERANCE_PS)
+
+# The models' arcs at every port that has them, setup, hold, clock to output
+# and the clock-tree arcs, against the routed top timed at SS and at FF
+ARC_LOAD := 0
+
+check-handoff-arcs:
+	@mkdir -p $(HANDOFF_WORK)
+	@for pair in SS:slow FF:fast; do echo "$${pair%:*} $${pair#*:}"; done \
+	| xargs -P 2 -L 1 bash -c 'corner=$$0 view=$$1; \
+	  case $$view in slow) kit="$(call kit_cell_libs,SS)";; fast) kit="$(call kit_cell_libs,FF)";; esac; \
+	  $(PYTHON) $(HANDOFF_VIEWS) arcs-sdc $(HANDOFF)/sdc/pb_top_func_$$corner.sdc $(HANDOFF_WORK)/arcs_$$corner.sdc || exit 1; \
+	  ports=$$($(PYTHON) $(HANDOFF_VIEWS) ports $(HANDOFF)/lib/pb_top_$$view.lib) || exit 1; \
+	  ARCS_LIBS="$$kit $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF)/sensor/pvt_sensor_$$view.lib" \
+	  ARCS_NETLIST=$(HANDOFF)/netlist/pb_top.v ARCS_SPEF=$(HANDOFF)/spef/pb_top_$$corner.spef \
+	  ARCS_SDC=$(HANDOFF_WORK)/arcs_$$corner.sdc ARCS_LOAD=$(ARC_LOAD) ARCS_PORTS="$$ports" \
+	  ARCS_OUT=$(HANDOFF_WORK)/arcs_$$corner.txt \
+	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/arcs.tcl > $(HANDOFF_WORK)/arcs_$$corner.log 2>&1 \
+	  || { grep -v 1212 $(HANDOFF_WORK)/arcs_$$corner.log | tail -20; exit 1; }'
+	@status=0; \
+	for pair in SS:slow FF:fast; do corner=$${pair%:*} view=$${pair#*:}; \
+	  $(PYTHON) $(HANDOFF_VIEWS) arcs $(HANDOFF)/lib/pb_top_$$view.lib $(HANDOFF)/lib/pb_bank_$$view.lib \
+	    $(HANDOFF_WORK)/arcs_$$corner.txt $(ARC_LOAD) $$corner signoff/pending || status=1; \
+	done; exit $$status
+
+# The scan description against the chains that make scan-shift traced and
+# shifted, and against a second trace that walks forward from scan_in
+check-handoff-scan: $(SCAN_SHIFT_DIR)/cells/cells.f
+	$(PYTHON) scripts/handoff/scan_check.py --stil $(HANDOFF)/scan/pb_top.stil --csv $(HANDOFF)/scan/pb_top_chains.csv \
+	  --chains $(SCAN_SHIFT_DIR)/pb_top/chains.txt --flops $(SCAN_SHIFT_DIR)/pb_top/flops.txt \
+	  --netlist $(HANDOFF)/netlist/pb_top.v --netlist $(HANDOFF)/netlist/pb_bank.v \
+	  $(addprefix --cells ,$(SCAN_CELLS) $(SCAN_TOP_MODELS))
 
 # Protocol models of the bank, outside CI (about four minutes)
 .PHONY: model

@@ -9,17 +9,19 @@ import klayout.db as db
 SOURCES = {
     "gds/pb_top.gds": "routed top with every bank's GDS merged (build/pb_top/results/6_final.gds)",
     "lef/pb_top.lef": "abstract of the routed top; supply pins kept on M8 and M9 only",
-    "lib/pb_top_slow.lib": "timing model at SS, written alone from the routed top",
-    "lib/pb_top_typ.lib": "timing model at TT, written alone from the routed top",
-    "lib/pb_top_fast.lib": "timing model at FF, written alone from the routed top",
+    "lib/pb_top_slow.lib": "timing model at SS, written from sign-off's SS parasitics",
+    "lib/pb_top_typ.lib": "timing model at TT, written from sign-off's TT parasitics",
+    "lib/pb_top_fast.lib": "timing model at FF, written from sign-off's FF parasitics",
+    "lib/pb_bank_slow.lib": "bank view at SS, as the top's sign-off read it",
+    "lib/pb_bank_typ.lib": "bank view at TT, as the top's sign-off read it",
+    "lib/pb_bank_fast.lib": "bank view at FF, as the top's sign-off read it",
     "netlist/pb_top.v": "routed netlist of the top, with scan",
     "netlist/pb_bank.v": "routed netlist of the bank, with scan",
-    "sdc/pb_top_func.sdc": ("functional mode constraints, as sign-off reads them; they take the mean"
-                            " clock arrival from sign-off's SDC helper (see budgets.rst)"),
-    "sdc/pb_top_shift.sdc": "scan shift constraints, as sign-off reads them, with the same helper",
     "budgets.rst": "port budgets of both modes, clock insertion delays and bank budgets",
     "pins.csv": "every pin with side, layer, centre and index in the neighbour's order",
-    "check.log": "check of the LEF and the pin order against the routed DEF",
+    "scan/pb_top.stil": "scan chains in STIL: ends, clock, length and cells in shift order with inversions",
+    "scan/pb_top_chains.csv": "every scan flop by chain and position, with its polarity from scan_in",
+    "scan/protocol.rst": "shift protocol of the chains",
 }
 
 
@@ -52,6 +54,9 @@ def main():
             if relative.startswith("spef/"):
                 contents = ("sign-off's extraction (OpenROAD with the platform's RC rules); the kit has"
                             " one set of rules, so the three corners hold the same parasitics")
+            elif relative.startswith("sdc/"):
+                contents = ("stand-alone constraints of one mode at one corner, written on the routed"
+                            " top; the port budgets refer to a register clock pin named at the head")
             elif relative.startswith("sensor/"):
                 contents = "sensor view, written from the analog sheet"
             else:

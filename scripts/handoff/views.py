@@ -244,70 +244,318 @@ def write_budgets(out_path, top_report, bank_toml, sdc_paths):
     print(f"handoff: budgets written to {out_path}")
 
 
-# Slow model against the routed top
-# The models come from the layout flow's own extraction and the routed top is
-# timed here with sign-off's, whose clock tree reads about 15 ps slower, so
-# the arcs may differ by that much and a little more.
-ARC_TOLERANCE_PS = 20.0
+# Hand-off SDCs against sign-off
+def slacks(report_path, folder, tolerance):
+    figures = json.load(open(report_path))["figures"]
+    failures = 0
+    for mode in ("func", "shift"):
+        for corner in ("SS", "TT", "FF"):
+            path = f"{folder}/slack_{mode}_{corner}.txt"
+            try:
+                lines = [line.split() for line in open(path) if line.strip()]
+            except OSError:
+                fail(f"no slacks in {path}")
+            measured = {}
+            for fields in lines:
+                if len(fields) != 3 or fields[0] not in ("setup", "hold"):
+                    fail(f"unparsed line in {path}: {' '.join(fields)}")
+                measured[fields[0]] = (float(fields[1]), fields[2])
+            for side in ("setup", "hold"):
+                key = f"{side}_slack_{mode}_{corner}_ns"
+                if key not in figures or side not in measured:
+                    fail(f"no {side} slack of {mode} at {corner} in {report_path} or {path}")
+                signed_off = figures[key] * 1000
+                value, endpoint = measured[side]
+                ok = abs(value - signed_off) <= tolerance
+                failures += 0 if ok else 1
+                print(f"{'PASS' if ok else 'FAIL'}  sdc/pb_top_{mode}_{corner}.sdc {side}: {value:.2f} ps at {endpoint}, "
+                      f"sign-off {signed_off:.2f} ps, difference {value - signed_off:+.2f} (tolerance {tolerance:g})")
+    print(f"check-handoff sdc: {'FAIL' if failures else 'PASS'} ({failures} failed)")
+    return 1 if failures else 0
 
 
-def liberty_pin(text, pin):
-    start = text.find(f'pin("{pin}")')
-    if start < 0:
-        fail(f"no pin {pin} in the model")
-    ends = [e for e in (text.find("\n    pin(", start + 10), text.find("\n    bus(", start + 10)) if e > 0]
-    return text[start:min(ends) if ends else len(text)]
+def arcs_sdc(source, out_path):
+    """The hand-off SDC without budgets, drivers or multicycle paths: the
+    arcs are measured from a zero input delay, and a model holds no
+    exception, which the chip's own SDC carries."""
+    dropped = ("set_driving_cell", "set_input_delay", "set_output_delay", "set_multicycle_path")
+    kept = []
+    skipping = False
+    continued = False
+    for line in open(source):
+        if not continued:
+            skipping = line.startswith(dropped)
+        continued = line.rstrip("\n").endswith("\\")
+        if not skipping:
+            kept.append(line)
+    if not any(line.startswith("create_clock") for line in kept):
+        fail(f"no clock in {source}")
+    with open(out_path, "w") as out:
+        out.writelines(kept)
 
 
-def first_value(block, table):
-    match = re.search(table + r"\(\w+\) \{\s*values\(\"([-\d.]+)", block)
-    if not match:
-        fail(f"no {table} table in the model's block")
-    return float(match.group(1))
+# Models against the routed top
+# Error budget of the arc check, set before the whole sample was measured.
+# The model and the measurement read the same netlist, parasitics, Liberty
+# and constraints, so what is left is how the model stores the timing: table
+# values rounded to 0.01 ps, interpolation between the slew points of a
+# bank's clock-tree table (under 0.1 ps for tables that are close to
+# linear), and the delay calculator of another build in the model writer
+# (1 ps allowed). Two picoseconds cover all of it twice over.
+ARC_TOLERANCE_PS = 2.0
 
 
-def arcs(lib_path, timing_path, period_ps):
-    text = open(lib_path).read()
-    measured = {}
-    with open(timing_path) as timing:
+def liberty_groups(text):
+    """Nested Liberty groups as (name, argument, body text, children)."""
+    pattern = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{')
+    def parse(start, end):
+        groups = []
+        position = start
+        while True:
+            match = pattern.search(text, position, end)
+            if not match:
+                return groups
+            depth = 1
+            cursor = match.end()
+            while depth:
+                opening = text.find("{", cursor, end)
+                closing = text.find("}", cursor, end)
+                if closing < 0:
+                    fail(f"unbalanced braces in group {match.group(1)}")
+                if 0 <= opening < closing:
+                    depth += 1
+                    cursor = opening + 1
+                else:
+                    depth -= 1
+                    cursor = closing + 1
+            body_start, body_end = match.end(), cursor - 1
+            groups.append((match.group(1), match.group(2).strip().strip('"'), body_start, body_end,
+                           parse(body_start, body_end)))
+            position = cursor
+    return parse(0, len(text))
+
+
+def numbers(text):
+    return [float(v) for v in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", text)]
+
+
+class Model:
+    def __init__(self, path):
+        self.text = open(path).read()
+        top = liberty_groups(self.text)
+        if len(top) != 1 or top[0][0] != "library":
+            fail(f"{path} holds no single library group")
+        self.templates = {}
+        self.pins = {}
+        for name, argument, start, end, children in top[0][4]:
+            if name == "lu_table_template":
+                self.templates[argument] = self.indices(start, end, children)
+            if name == "cell":
+                self.read_cell(children)
+        if not self.pins:
+            fail(f"no pins in {path}")
+
+    def attribute(self, start, end, key):
+        match = re.search(rf"\b{key}\s*:\s*\"?([^\";\n]+)\"?\s*;", self.text[start:end])
+        return match.group(1).strip() if match else None
+
+    def indices(self, start, end, children):
+        body = self.text[start:end]
+        variables = dict(re.findall(r"(variable_\d)\s*:\s*(\w+)\s*;", body))
+        indices = {key: numbers(value) for key, value in re.findall(r"(index_\d)\s*\(\s*\"([^\"]*)\"\s*\)", body)}
+        return variables, indices
+
+    def read_cell(self, children):
+        for name, argument, start, end, grandchildren in children:
+            if name == "bus":
+                self.read_cell(grandchildren)
+            if name == "pin":
+                arcs = []
+                for kind, _, arc_start, arc_end, tables in grandchildren:
+                    if kind != "timing":
+                        continue
+                    arc = {"type": self.attribute(arc_start, arc_end, "timing_type"),
+                           "related": self.attribute(arc_start, arc_end, "related_pin"),
+                           "early": self.attribute(arc_start, arc_end, "sdf_cond") is not None, "tables": {}}
+                    for table, template, table_start, table_end, _ in tables:
+                        variables, indices = self.templates.get(template, ({}, {}))
+                        _, own = self.indices(table_start, table_end, [])
+                        values = re.search(r"values\s*\((.*?)\)\s*;", self.text[table_start:table_end], re.S)
+                        if not values:
+                            fail(f"table {table} of {argument} has no values")
+                        rows = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", values.group(1))]
+                        arc["tables"][table] = (variables, {**indices, **own}, rows)
+                    arcs.append(arc)
+                self.pins[argument] = arcs
+
+    def arcs(self, pin, kind, related=None, early=None):
+        if pin not in self.pins:
+            fail(f"no pin {pin} in the model")
+        found = [a for a in self.pins[pin] if a["type"] == kind and (related is None or a["related"] == related)
+                 and (early is None or a["early"] == early)]
+        if len(found) != 1:
+            fail(f"{len(found)} {kind} arcs at {pin}" + (f" related to {related}" if related else ""))
+        return found[0]
+
+
+def interpolate(points, values, x):
+    if len(points) == 1:
+        return values[0]
+    i = max(0, min(len(points) - 2, next((k for k in range(len(points) - 1) if x <= points[k + 1]), len(points) - 2)))
+    x0, x1 = points[i], points[i + 1]
+    return values[i] + (values[i + 1] - values[i]) * (x - x0) / (x1 - x0)
+
+
+def lookup(table, conditions):
+    """A table's value at the conditions, by linear interpolation."""
+    variables, indices, rows = table
+    if len(rows) == 1 and len(rows[0]) == 1:
+        return rows[0][0]
+    first = conditions[variables["variable_1"]]
+    if "variable_2" not in variables:
+        values = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+        return interpolate(indices["index_1"], values, first)
+    second = conditions[variables["variable_2"]]
+    column = [interpolate(indices["index_2"], row, second) for row in rows]
+    return interpolate(indices["index_1"], column, first)
+
+
+def read_routed(path):
+    """Port timing and clock sinks written by arcs.tcl."""
+    ports = {}
+    clocks = {}
+    sinks = []
+    with open(path) as timing:
         for line in timing:
             fields = line.split()
-            if len(fields) != 4:
-                fail(f"unparsed line in {timing_path}: {line.strip()}")
-            measured[tuple(fields[:3])] = float(fields[3])
-    if not measured:
-        fail(f"no timing in {timing_path}")
+            if not fields:
+                continue
+            if fields[0] == "clock" and len(fields) == 4:
+                clocks[(fields[1], fields[2])] = float(fields[3])
+            elif fields[0] == "sink" and len(fields) == 13:
+                sinks.append((fields[1], fields[2], fields[3], fields[4], [float(v) for v in fields[5:]]))
+            elif len(fields) == 5 and fields[2] in ("setup", "hold"):
+                ports[(fields[0], fields[2], fields[3])] = (fields[1], float(fields[4]))
+            elif len(fields) == 6 and fields[3] in ("max", "min"):
+                ports[(fields[0], f"{fields[2]} {fields[3]}", fields[4])] = (fields[1], float(fields[5]))
+            else:
+                fail(f"unparsed line in {path}: {line.strip()}")
+    if not ports or not sinks:
+        fail(f"no port timing or no clock sinks in {path}")
+    return ports, clocks, sinks
+
+
+def insertion(sinks, clocks, bank, clock, kind):
+    """Earliest and latest insertion of a clock, rise and fall, over the
+    top's registers and the registers inside each bank (the bank pin's
+    arrival and the bank view's own clock-tree arcs at the slew there)."""
+    result = {}
+    for edge, column in (("rise", 0), ("fall", 2)):
+        offset = 0.0 if edge == "rise" else clocks[(clock, kind)]
+        early, late = [], []
+        for name, sink_kind, cell, pin, values in sinks:
+            if name != clock or sink_kind != kind:
+                continue
+            low, high = values[column] - offset, values[column + 1] - offset
+            if cell == "pb_bank":
+                slew_low, slew_high = values[column + 4], values[column + 5]
+                low += lookup(bank.arcs("clk", "min_clock_tree_path")["tables"][f"cell_{edge}"],
+                              {"input_net_transition": slew_low})
+                high += lookup(bank.arcs("clk", "max_clock_tree_path")["tables"][f"cell_{edge}"],
+                               {"input_net_transition": slew_high})
+            early.append(low)
+            late.append(high)
+        if not early:
+            fail(f"no sinks of {clock}")
+        result[edge] = (min(early), max(late))
+    return result
+
+
+PENDING_PREFIX = "handoff:arcs:"
+
+
+def pending_arcs(path):
+    """Arcs over the budget that stand in the pending list: item patterns,
+    in which only '*' is a wildcard, with their reasons."""
+    rows = {}
+    for line in open(path):
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith(PENDING_PREFIX):
+            rows[fields[0][len(PENDING_PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+def model_ports(lib_path):
+    """Every pin of the model with timing arcs, and the clock they relate to."""
+    model = Model(lib_path)
+    kinds = ("setup_rising", "hold_rising", "rising_edge")
+    found = []
+    for pin, pin_arcs in model.pins.items():
+        clocks = sorted({a["related"] for a in pin_arcs if a["type"] in kinds})
+        if len(clocks) > 1:
+            fail(f"pin {pin} relates to {clocks}")
+        if clocks:
+            found.append(f"{pin}:{clocks[0]}")
+    if not found:
+        fail(f"no arcs in {lib_path}")
+    print(" ".join(found))
+
+
+def arcs(lib_path, bank_lib_path, timing_path, load, corner, pending_path):
+    model = Model(lib_path)
+    bank = Model(bank_lib_path)
+    ports, clocks, sinks = read_routed(timing_path)
+    pending = {item: re.compile(re.escape(item).replace(r"\*", ".*") + "$")
+               for item in pending_arcs(pending_path) if item.startswith(f"{corner}/")}
+    used = set()
     failures = 0
-    for port in sorted({key[0] for key in measured}):
-        groups = re.split(r"\n\s*timing\(\) \{", liberty_pin(text, port))[1:]
-        for kind in ("setup", "max", "min"):
+    opened = 0
+    worst = 0.0
+
+    def compare(what, model_value, routed):
+        nonlocal failures, opened, worst
+        difference = model_value - routed
+        item = f"{corner}/" + "/".join(what.replace("clock to output ", "").replace("clock tree", "tree").split())
+        row = next((key for key, pattern in pending.items() if pattern.match(item)), None)
+        if abs(difference) <= ARC_TOLERANCE_PS:
+            verdict, note = "PASS", ""
+        elif row:
+            verdict, note = "OPEN", f", pending {PENDING_PREFIX}{row}"
+            used.add(row)
+        else:
+            verdict, note = "FAIL", ""
+        failures += verdict == "FAIL"
+        opened += verdict == "OPEN"
+        worst = max(worst, abs(difference))
+        print(f"{verdict}  {corner} {what}: model {model_value:.2f} ps, routed {routed:.2f} ps, "
+              f"difference {difference:+.2f} (tolerance {ARC_TOLERANCE_PS:.0f}){note}")
+
+    conditions = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
+                  "constrained_pin_transition": 0.0, "total_output_net_capacitance": load}
+    for (port, kind, edge), (clock, routed) in sorted(ports.items()):
+        if kind in ("setup", "hold"):
+            arc = model.arcs(port, f"{kind}_rising", clock)
+            compare(f"{port} {kind} {edge}", lookup(arc["tables"][f"{edge}_constraint"], conditions), routed)
+        elif kind in ("plain max", "plain min"):
+            # A load index counts the port's own wire, which is the first
+            # point of each table, so the external load adds to it.
+            arc = model.arcs(port, "rising_edge", clock, early=kind.endswith("min"))
+            table = arc["tables"][f"cell_{edge}"]
+            own = table[1]["index_2"][0] if table[0].get("variable_2") == "total_output_net_capacitance" else 0.0
+            compare(f"{port} clock to output {'early' if kind.endswith('min') else 'late'} {edge}",
+                    lookup(table, {**conditions, "total_output_net_capacitance": own + load}), routed)
+    for clock in sorted({c for c, _ in clocks}):
+        measured = insertion(sinks, clocks, bank, clock, "plain")
+        for side, index in (("min", 0), ("max", 1)):
+            arc = model.arcs(clock, f"{side}_clock_tree_path")
             for edge in ("rise", "fall"):
-                if (port, kind, edge) not in measured:
-                    continue
-                sta = measured[(port, kind, edge)]
-                if kind == "setup":
-                    group = [g for g in groups if "timing_type : setup_rising" in g]
-                    if not group:
-                        fail(f"no setup arc at {port}")
-                    model = first_value(group[0], f"{edge}_constraint")
-                    routed = period_ps - sta
-                    what = "setup constraint"
-                else:
-                    edges = [g for g in groups if "timing_type : rising_edge" in g]
-                    early = [g for g in edges if "sdf_cond" in g]
-                    late = [g for g in edges if "sdf_cond" not in g]
-                    group = early if kind == "min" else late
-                    if not group:
-                        fail(f"no {kind} clock-to-output arc at {port}")
-                    model = first_value(group[0], f"cell_{edge}")
-                    routed = sta
-                    what = f"clock to output, {'early' if kind == 'min' else 'late'}"
-                difference = model - routed
-                ok = abs(difference) <= ARC_TOLERANCE_PS
-                failures += 0 if ok else 1
-                print(f"{'PASS' if ok else 'FAIL'}  {port} {what} {edge}: model {model:.1f} ps, "
-                      f"routed {routed:.1f} ps, difference {difference:+.1f} (tolerance {ARC_TOLERANCE_PS:.0f})")
-    print(f"check-handoff arcs: {'FAIL' if failures else 'PASS'} ({failures} failed)")
+                compare(f"{clock} {side} clock tree {edge}", lookup(arc["tables"][f"cell_{edge}"], conditions),
+                        measured[edge][index])
+    for item in sorted(set(pending) - used):
+        failures += 1
+        print(f"FAIL  pending row {PENDING_PREFIX}{item} holds no arc over the budget: remove it")
+    print(f"check-handoff arcs {corner}: {'FAIL' if failures else 'PASS'} ({failures} failed, {opened} pending, "
+          f"largest difference {worst:.2f} ps)")
     return 1 if failures else 0
 
 
@@ -380,8 +628,15 @@ def main():
     elif command == "budgets" and len(arguments) == 5:
         out, report, bank, func, shift = arguments
         write_budgets(out, report, bank, [("func", func), ("shift", shift)])
-    elif command == "arcs" and len(arguments) == 3:
-        sys.exit(arcs(arguments[0], arguments[1], float(arguments[2])))
+    elif command == "arcs" and len(arguments) == 6:
+        model, bank, timing, load, corner, pending = arguments
+        sys.exit(arcs(model, bank, timing, float(load), corner, pending))
+    elif command == "slacks" and len(arguments) == 3:
+        sys.exit(slacks(arguments[0], arguments[1], float(arguments[2])))
+    elif command == "ports" and len(arguments) == 1:
+        model_ports(arguments[0])
+    elif command == "arcs-sdc" and len(arguments) == 2:
+        arcs_sdc(*arguments)
     elif command == "check" and len(arguments) == 3:
         sys.exit(check(*arguments))
     else:
