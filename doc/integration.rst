@@ -10,9 +10,9 @@ Liberty models or flat with the netlists and parasitics of the hand-off.
 
 Every figure below names its run. s03 is the sign-off run of the bank layout
 r15 and the top layout t20. s04, a run of ``make signoff``, rebuilt the top,
-and s05, a run of ``make signoff`` from a clean checkout, gave the same
-layouts as s04 byte for byte, with the same figures. The hand-off comes from
-these layouts.
+and s05, s06 and s07, runs of ``make signoff`` from a clean checkout, gave
+the same layouts as s04 byte for byte, with the same figures. Release 1.0.1
+is the hand-off of s07 (``runs/s07_release.rst``).
 
 Outline and placement
 ---------------------
@@ -344,12 +344,22 @@ ports keep the same budgets in ps, because the neighbours' timing does not
 scale with the scan clock, and the scan ports of chains 0 to 39 get
 2,500 ps, half the shift period, each way.
 
-Both SDCs take the mean arrival from the sign-off command's helper
-(``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival``), which refers the
-port delays to the register nearest the mean arrival once the tree is
-built. A chip flow without that helper must refer the budgets to the mean
-insertion delay above in some other way, for example as a clock latency on
-the virtual clock of its port constraints.
+The project's SDCs take the mean arrival from the sign-off command's helper,
+which refers the port delays to the register nearest the mean arrival once
+the tree is built. The hand-off's SDCs stand alone: ``make handoff`` reads
+each mode on the routed top at each corner with sign-off's parasitics and
+writes it out (``sdc/pb_top_{func,shift}_{SS,TT,FF}.sdc``), so every port
+delay names its reference pin, and the head of the file says which register
+that is, which commit and layout it comes from, and the units (ps, fF). At
+SS the functional budgets refer to
+``u_handle_return.g_queue[0].entry[2][15]$_DFFE_PP_/CLK`` and at FF to
+``u_egress_xbar.g_port[1].west_beat[347]$_DFF_P_/CLK``, so each file holds
+only at its own corner. Read with the hand-off's netlist, SPEF and Liberty
+in OpenSTA, each file gives sign-off's worst setup and hold slack of its mode
+and corner to within 0.01 ps (s07, ``check.log``). A chip flow that keeps
+one SDC for all corners can instead refer the budgets to the mean insertion
+delay above, as a clock latency on the virtual clock of its port
+constraints.
 
 Resets
 ------
@@ -390,9 +400,22 @@ Scan
 Every register is a scan flop, and every clock gate is the ASAP7 ICG with
 its test enable on ``scan_en``. The 41 chains are numbered as the bits of
 ``scan_in`` and ``scan_out``. The lengths and polarities below were traced
-on the routed netlists by ``make scan-shift`` in s04
+on the routed netlists by ``make scan-shift`` in s07
 (``scripts/scan_chains.py`` traces the chains, and ``tools/scan_shift.mk``
 shifts a pattern through each one in the simulator).
+
+For pattern generation the hand-off holds ``scan/pb_top.stil`` (STIL 1.0:
+signals and a ScanChain for each chain with its ends, length, inversion,
+master clock and cells in shift order, a ``!`` marking each inversion),
+``scan/pb_top_chains.csv`` (every flop by chain and position, with its
+polarity from ``scan_in``) and ``scan/protocol.rst`` (the shift). The tracer
+writes them from the hand-off's netlists. ``make check-handoff`` compares
+them with the chains that ``make scan-shift`` traced and shifted in the same
+run, and with a second trace that walks forward from each ``scan_in``
+(``scripts/handoff/scan_forward.py``): all 41 chains and 35,323 flops agree
+in order and polarity. The check fails on one flipped polarity or two
+swapped flops. The STIL file holds no procedures, since one shift loop
+cannot pulse the two clocks at their own periods.
 
 .. list-table::
    :header-rows: 1
@@ -457,20 +480,53 @@ model ``models/pvt_sensor.sv``. Its pins are on M5 along its south edge at
 What the models rest on
 -----------------------
 
-The top's and the bank's Liberty views are timing models written by the
-layout tool at each corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C),
-each corner in a session of its own. Each reads the routed level with the
-layout flow's own parasitics and the functional SDC without its driving
-cells. The models therefore know only the functional mode. Their setup arcs
-carry the SDC's 5% derates and leave out its 30 ps setup uncertainty, and
-their clock-to-output arcs carry no derate, so the chip adds its own
-uncertainty and its output derates. ``make handoff`` holds the slow model's
-arcs at 18 ports of every interface against the routed top, timed at SS with
-sign-off's parasitics, and they agree within 20 ps. The setup constraints of
-the model are up to 18 ps larger (pessimistic) and its clock-to-output delays
-up to 13 ps smaller, because the models come from the flow's own extraction,
-whose clock tree reads about 15 ps faster than sign-off's (``check.log`` of
-the hand-off gives every figure).
+The top's Liberty models are written by the layout tool at each corner (SS
+0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), each corner in a session of
+its own, from the routed top with sign-off's parasitics of that corner and
+the functional SDC that sign-off times, less its input drivers (a model
+writer would count the clock port's driver into every arc). The models
+therefore know only the functional mode. Their setup and hold arcs carry
+the SDC's 5% derates and leave out its uncertainty, their clock-to-output
+and clock-tree arcs carry no derate, and the chip adds its own uncertainty
+and output derates. The clock-tree arcs give the earliest and latest arrival
+at every register of the block, the banks' own trees included: 498.4 to
+602.1 ps for ``clk`` at SS and 303.2 to 393.6 ps at FF.
+
+Inside the models each bank is its own view (``lib/pb_bank_*.lib``, the
+views that the top's sign-off read). These were written by the layout tool
+from the bank's routed layout with the layout flow's own extraction, not
+sign-off's, each corner in a session of its own.
+Flat timing with sign-off's parasitics of both levels (``make flat-timing``)
+gave +19.1 ps of setup at SS and +17.8 ps of hold at FF, against +20.0 ps
+and +19.3 ps through the bank views, so the views hide up to about 1.5 ps.
+
+``make check-handoff`` holds every arc of the SS and FF models (19,320 in
+all at 2,413 ports: setup, hold, clock to output early and late, and the
+clock-tree arcs) against the routed top, timed in OpenSTA from the
+hand-off's netlist, SPEF, SDC and bank views at the model's own conditions:
+no input slew, no external load, no uncertainty. The budget of 2 ps was
+set from what the model's storage can change (table values rounded to
+0.01 ps, interpolation of the bank's clock-tree tables between slew points)
+and 1 ps for the model writer's own delay calculation. It was written
+after a first look at the setup and hold arcs of three ports and before the
+whole sample was measured. In s07, 19,308 arcs agree within 2 ps. Twelve,
+all on the pessimistic side, stand in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Model against routed
+     - Cause
+   * - ``hd1_ready`` hold, rising input
+     - +5.31 ps at SS, +2.50 ps at FF
+     - the layout tool times the AO32x1 ``_41868_`` on the shortest path at
+       31.4 ps where OpenSTA gives 36.5 ps for the same slew and load
+   * - ``scan_out[24]`` to ``scan_out[31]``, late clock to output
+     - +2.2 to +4.1 ps at SS
+     - nine repeaters across the top from banks 6 and 7, with slews of 90
+       to 160 ps; the layout tool times the path 0.9 ps slower, and the model
+       writer adds the rest, which was not traced further
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. Each has
 one Liberty view, at a typical corner (0.7 V, 25 C), which the flow uses at
@@ -490,10 +546,14 @@ Hand-off views
 
 ``make handoff`` writes the hand-off to ``build/handoff/``, and
 ``make signoff`` runs it after its checks, so the views come from layouts
-that have just passed. It then checks the views against the routed DEF: every
-LEF pin on its layer and rectangle, the south pins in the neighbours' order,
-the supply pins on M8 and M9 only, and the slow model's arcs against the
-routed top. ``make signoff`` fails where the check fails.
+that have just passed. ``make check-handoff`` then reads the hand-off's own
+files: every LEF pin on its layer and rectangle of the routed DEF, the south
+pins in the neighbours' order, the supply pins on M8 and M9 only, each SDC
+timed against sign-off's slacks (within 0.5 ps), every arc of the SS and FF
+models against the routed top (within 2 ps, or listed as pending), and the
+scan description against two traces of the chains. Each part was seen to
+fail on a damaged copy (run record s07). ``make signoff`` fails where the
+check fails.
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +568,20 @@ routed top. ``make signoff`` fails where the check fails.
        and M9 and the obstruction of M1 to M9
    * - ``lib/pb_top_{slow,typ,fast}.lib``
      - timing of the block as one cell at SS, TT and FF
+   * - ``lib/pb_bank_{slow,typ,fast}.lib``
+     - the bank views, to time the top netlist with the banks as cells, as
+       sign-off does
    * - ``netlist/pb_top.v``, ``netlist/pb_bank.v``
      - the routed netlists, for flat timing, LVS and gate-level simulation
    * - ``spef/pb_top_{SS,TT,FF}.spef``, ``spef/pb_bank_{SS,TT,FF}.spef``
      - sign-off's extraction. ASAP7 has one set of RC rules, so the three
        files of a level are alike.
-   * - ``sdc/pb_top_func.sdc``, ``sdc/pb_top_shift.sdc``
-     - the block's constraints by mode, for the budgets and exceptions
+   * - ``sdc/pb_top_{func,shift}_{SS,TT,FF}.sdc``
+     - the block's constraints by mode and corner, stand-alone, for the
+       budgets and exceptions
+   * - ``scan/``
+     - ``pb_top.stil``, ``pb_top_chains.csv`` and ``protocol.rst``, the scan
+       chains for pattern generation
    * - ``budgets.rst``
      - port budgets and the insertion delays measured on these layouts
    * - ``sensor/``
@@ -538,3 +605,14 @@ bank's SPEF, as ``scripts/flat_timing.tcl`` does::
     foreach bank [get_cells -hierarchical -filter "ref_name == pb_bank"] {
         read_spef -path [get_full_name $bank] pb_bank_SS.spef
     }
+
+To time it as sign-off does, with the banks as cells, only the top's netlist
+is read, with the bank views in ``lib/`` and the SDC of the corner, as
+``scripts/handoff/check_sdc.tcl`` does::
+
+    read_liberty pb_bank_slow.lib
+    read_liberty pvt_sensor_slow.lib
+    read_verilog pb_top.v
+    link_design pb_top
+    read_spef pb_top_SS.spef
+    read_sdc pb_top_func_SS.sdc
