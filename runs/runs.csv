@@ -42,3 +42,5 @@ s05,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,2
 s05,pb_top,signoff,sign-off (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s05_rebuild.rst
 s06,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,21405,s06_release.rst
 s06,pb_top,signoff,sign-off (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s06_release.rst
+s07,pb_bank,signoff,sign-off --release (all modes and corners),0.015,0.000,0.020,,0,3214,21405,s07_release.rst
+s07,pb_top,signoff,sign-off --release (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s07_release.rst
