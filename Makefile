@@ -51,9 +51,9 @@ include tools/handoff.mk
 # runs, so a new run rebuilds no layout.
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc) $(POST_SYNTH_TCL) $(LEVEL_VIEWS)
 FLOORPLAN_INPUTS := flow/$(LEVEL)/config.mk $(FOOTPRINT_TCL) flow/common/pins.tcl $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
-GPLACE_INPUTS := $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(wildcard flow/common/scan_*.tcl flow/common/report_timing.tcl)
+GPLACE_INPUTS := $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/common/scan_stitch.tcl flow/common/report_timing.tcl
 PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
-CTS_INPUTS := $(sort $(POST_CTS_TCL) $(FLOW_COMMON_DIR)/post_cts.tcl)
+CTS_INPUTS := $(sort $(POST_CTS_TCL) $(FLOW_COMMON_DIR)/post_cts.tcl) flow/common/scan_reorder.tcl
 GRT_INPUTS := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS := $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL)
 FINISH_INPUTS := $(PRE_FINAL_REPORT_TCL)
@@ -65,8 +65,9 @@ STAGES := synth floorplan gplace place cts grt route finish abstract
 # dates, since every session lays the checkout anew. Each stage leaves a
 # stamp named by a key: a hash of the previous stage's key, the settings,
 # and each input's name and content. A missing input gives a key of its
-# own, so its stage runs and fails on it.
-hash = $(shell { echo '$(1) $(NUM_CORES) $(FLOW_SETTINGS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)'; for f in $(2); do echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; } | sha256sum | cut -c1-16)
+# own, so its stage runs and fails on it. Names count from the checkout, so
+# that a checkout in another folder finds the same keys.
+hash = $(shell { echo '$(subst $(CURDIR)/,,$(1) $(NUM_CORES) $(FLOW_SETTINGS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))'; for f in $(2); do echo "$${f#$(CURDIR)/}"; cat "$$f" 2>/dev/null || echo missing; done; } | sha256sum | cut -c1-16)
 
 KEY_synth := $(call hash,$(SYNTH_KEEP_MODULES),$(SYNTH_INPUTS))
 KEY_floorplan := $(call hash,$(KEY_synth),$(FLOORPLAN_INPUTS))

@@ -1,6 +1,8 @@
 # After the clock tree: port delays count from the tree's mean arrival, so
 # the constraints are read again, then setup and hold are repaired.
 
+source $::env(FLOW_COMMON_DIR)/scan_reorder.tcl
+
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]

@@ -1,11 +1,13 @@
-# Scan chains stitched by location
+# Scan chains stitched by location and clock gate
 #
 # SCAN_CHAINS lists {clock first_port_bit chains}. The scan flops of each
 # clock are cut into vertical stripes of equal count, one chain a stripe.
 # A chain climbs the west half of its stripe and comes back down the east
 # half in bands, so both of its ends lie near the south edge, where the
-# scan ports are. The tie that drives each scan_out port in the RTL gives
-# way to a buffer from the chain's last flop.
+# scan ports are. Within a stripe, the flops behind one clock gate then
+# follow each other, so that only the joins between gates link flops whose
+# clocks are skewed against each other. The tie that drives each scan_out
+# port in the RTL gives way to a buffer from the chain's last flop.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -43,6 +45,44 @@ proc clock_source {net} {
         set net $next
     }
     return ""
+}
+
+# The clock gate behind a flop, or its clock port for a flop on no gate
+proc clock_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            utl::error FLW 941 "clock of [$flop getName] passes [$inst getName], neither a buffer nor a clock gate"
+        }
+        set net [$input getNet]
+    }
+    utl::error FLW 942 "no clock gate or port found for [$flop getName]"
+}
+
+# The flops of each gate together, the gates in the order of their flops'
+# mean place along the stripe's route, each gate's flops in route order
+proc group_by_gate {route} {
+    set members [dict create]
+    set index 0
+    foreach flop $route {
+        dict lappend members [clock_gate $flop] [list $index $flop]
+        incr index
+    }
+    set keyed {}
+    dict for {gate items} $members {
+        set mean [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 0 }]] / double([llength $items])}]
+        lappend keyed [list $mean [lmap item $items { lindex $item 1 }]]
+    }
+    concat {*}[lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
 }
 
 proc center {inst} {
@@ -129,9 +169,9 @@ foreach spec $::env(SCAN_CHAINS) {
     for {set k 0} {$k < $count} {incr k} {
         set stripe [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
         set half [expr {[llength $stripe] / 2}]
-        set chain [concat \
+        set chain [group_by_gate [concat \
             [band_order [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
-            [band_order [lrange $stripe $half end] $band 0]]
+            [band_order [lrange $stripe $half end] $band 0]]]
         if {[llength $chain] > $::env(SCAN_MAX_FLOPS)} {
             utl::error FLW 934 "chain [expr {$first + $k}] would hold [llength $chain] flops"
         }
@@ -190,7 +230,13 @@ foreach spec $::env(SCAN_CHAINS) {
             utl::error FLW 936 "scan_out\[$bit\] is driven by [$tie getName], not by a tie"
         }
         incr chained [llength $chain]
-        utl::info FLW 937 "Chain $bit on $clock: [llength $chain] flops."
+        set joins 0
+        foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
+            if {[clock_gate $a] ne [clock_gate $b]} {
+                incr joins
+            }
+        }
+        utl::info FLW 937 "Chain $bit on $clock: [llength $chain] flops, $joins links between clock gates."
     }
 }
 
