@@ -6,6 +6,11 @@ LAYOUT_TOOL ?= /usr/local/bin/laypnr
 EQUIV_TOOL ?= eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 
+# Hold repair after the tree and on global routes pads only the ends that
+# miss the margin (tools/hold_repair.tcl)
+export HOLD_REPAIR_TCL := $(abspath tools/hold_repair.tcl)
+export PRE_GLOBAL_ROUTE_TCL := $(HOLD_REPAIR_TCL)
+
 # Cells kept out of the netlist: the platform's list, flops without a scan
 # twin, latches, and scan flops and clock gates, which come only from the
 # RTL's wrappers and the scan swap. The HB delay cells stay barred too:
@@ -80,6 +85,8 @@ define RUN_abstract
   ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(ABSTRACT_DIR)) RESULTS_DIR=$(abspath $(RESULTS)) \
   $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(NUM_CORES) flow/common/abstract.tcl \
     > $(LOGS)/abstract_$$corner.log 2>&1 || { tail -40 $(LOGS)/abstract_$$corner.log; exit 1; }; \
+  $(if $(BUDGET_VIEWS),$(PYTHON) scripts/budget_view.py $(ABSTRACT_DIR)/$(DESIGN_NAME)_$$corner.lib \
+    $(ABSTRACT_DIR)/$(DESIGN_NAME)_$$corner.latency $(ABSTRACT_DIR)/$(DESIGN_NAME)_$${corner}_budget.lib || exit 1;) \
 done
 endef
 

@@ -10,4 +10,5 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_routed_timing \
     -setup_margin $::env(ROUTED_SETUP_MARGIN) \
     -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
