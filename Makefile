@@ -53,11 +53,11 @@ SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc) $(P
 FLOORPLAN_INPUTS := flow/$(LEVEL)/config.mk $(FOOTPRINT_TCL) flow/common/pins.tcl $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
 GPLACE_INPUTS := $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/common/scan_stitch.tcl flow/common/report_timing.tcl
 PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
-CTS_INPUTS := $(sort $(POST_CTS_TCL) $(FLOW_COMMON_DIR)/post_cts.tcl) flow/common/scan_reorder.tcl
+CTS_INPUTS := $(sort $(POST_CTS_TCL) $(FLOW_COMMON_DIR)/post_cts.tcl) flow/common/scan_reorder.tcl $(HOLD_REPAIR_TCL)
 GRT_INPUTS := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS := $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL)
 FINISH_INPUTS := $(PRE_FINAL_REPORT_TCL)
-ABSTRACT_INPUTS := flow/common/abstract.tcl
+ABSTRACT_INPUTS := flow/common/abstract.tcl $(if $(BUDGET_VIEWS),scripts/budget_view.py)
 
 STAGES := synth floorplan gplace place cts grt route finish abstract
 
@@ -142,6 +142,40 @@ cell-kinds:
 	$(PYTHON) scripts/cell_kinds.py $(DESIGN_NAME) $(RESULTS)/1_2_yosys.v $(TARGET_DEF) > $(REPORTS)/cell_kinds.txt \
 	  || { cat $(REPORTS)/cell_kinds.txt; exit 1; }
 	@cat $(REPORTS)/cell_kinds.txt
+
+# Hold buffers of the signed-off level by the endpoints they serve, with
+# each class's slack without them and what makes up its need (FF, both
+# modes), their area and share of sign-off's power, and the clock latency
+BREAKDOWN_DIR := $(REPORTS)/hold_breakdown
+BREAKDOWN_SIGNOFF := build/signoff/$(LEVEL)
+breakdown_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(BREAKDOWN_SIGNOFF)/liberty$(lib),$(lib)))
+
+.PHONY: hold-breakdown
+hold-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@status=0; \
+	for run in func-FF shift-FF func-SS; do \
+	  mode=$${run%-*} corner=$${run#*-}; \
+	  libs='$(call breakdown_libs,$(FAST_LIBS))'; [ $$corner = SS ] && libs='$(call breakdown_libs,$(SLOW_LIBS))'; \
+	  HB_LEFS='$(KIT_LEFS)' HB_LIBS="$$libs" HB_DEF=$(RESULTS)/6_final.def \
+	    HB_SPEF=$(BREAKDOWN_SIGNOFF)/parasitics/$$corner.spef HB_SDC=flow/$(LEVEL)/$(LEVEL)_$$mode.sdc \
+	    HB_MODE=$$mode HB_CORNER=$$corner HB_OUT=$(abspath $(BREAKDOWN_DIR)) HB_HOLD_MARGIN=$(HOLD_SLACK_MARGIN) \
+	    HB_PORT_GROUPS='$(BREAKDOWN_PORT_GROUPS)' HB_BANK_CELL='$(BREAKDOWN_BANK_CELL)' HB_STRICT=1 \
+	    $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/hold_breakdown.tcl \
+	    > $(BREAKDOWN_DIR)/$$run.log 2>&1 & \
+	done; \
+	for job in 1 2 3; do wait -n || status=1; done; \
+	[ $$status = 0 ] || { tail -5 $(BREAKDOWN_DIR)/*.log; exit 1; }
+	$(PYTHON) scripts/hold_breakdown.py --level $(LEVEL) --runs $(BREAKDOWN_DIR) \
+	  --power $(BREAKDOWN_SIGNOFF)/power/instances.tsv \
+	  --output $(BREAKDOWN_DIR)/$(LEVEL).rst --endpoints $(BREAKDOWN_DIR)/$(LEVEL).endpoints.tsv
+
+# Hold and setup slack of every endpoint as the flow's own extraction and
+# global-route estimates give them, against sign-off's, from which the
+# flow's margins are derived (specification, section Layout margins)
+.PHONY: hold-margin
+hold-margin:
+	$(PYTHON) scripts/hold_margin.py $(LEVEL) --release build --work build/hold_margin
 
 # CI: sign-off's own checks of both levels and their early checks (the
 # bank on its placed DEF, the top on its synthesized netlist), the bank
@@ -293,14 +327,14 @@ check-handoff-sdc:
 	$(PYTHON) $(HANDOFF_VIEWS) slacks build/signoff/pb_top/report.json $(HANDOFF_WORK) $(SDC_TOLERANCE_PS)
 
 # The models' arcs at every port that has them, setup, hold, clock to output
-# and the clock-tree arcs, against the routed top timed at SS and at FF
+# and the clock-tree arcs, against the routed top timed at SS, TT and FF
 ARC_LOAD := 0
 
 check-handoff-arcs:
 	@mkdir -p $(HANDOFF_WORK)
-	@for pair in SS:slow FF:fast; do echo "$${pair%:*} $${pair#*:}"; done \
-	| xargs -P 2 -L 1 bash -c 'corner=$$0 view=$$1; \
-	  case $$view in slow) kit="$(call kit_cell_libs,SS)";; fast) kit="$(call kit_cell_libs,FF)";; esac; \
+	@for pair in $(HANDOFF_CORNERS); do echo "$${pair%:*} $${pair#*:}"; done \
+	| xargs -P 3 -L 1 bash -c 'corner=$$0 view=$$1; \
+	  case $$view in slow) kit="$(call kit_cell_libs,SS)";; typ) kit="$(call kit_cell_libs,TT)";; fast) kit="$(call kit_cell_libs,FF)";; esac; \
 	  $(PYTHON) $(HANDOFF_VIEWS) arcs-sdc $(HANDOFF)/sdc/pb_top_func_$$corner.sdc $(HANDOFF_WORK)/arcs_$$corner.sdc || exit 1; \
 	  ports=$$($(PYTHON) $(HANDOFF_VIEWS) ports $(HANDOFF)/lib/pb_top_$$view.lib) || exit 1; \
 	  ARCS_LIBS="$$kit $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF)/sensor/pvt_sensor_$$view.lib" \
@@ -310,7 +344,7 @@ check-handoff-arcs:
 	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/arcs.tcl > $(HANDOFF_WORK)/arcs_$$corner.log 2>&1 \
 	  || { grep -v 1212 $(HANDOFF_WORK)/arcs_$$corner.log | tail -20; exit 1; }'
 	@status=0; \
-	for pair in SS:slow FF:fast; do corner=$${pair%:*} view=$${pair#*:}; \
+	for pair in $(HANDOFF_CORNERS); do corner=$${pair%:*} view=$${pair#*:}; \
 	  $(PYTHON) $(HANDOFF_VIEWS) arcs $(HANDOFF)/lib/pb_top_$$view.lib $(HANDOFF)/lib/pb_bank_$$view.lib \
 	    $(HANDOFF_WORK)/arcs_$$corner.txt $(ARC_LOAD) $$corner signoff/pending || status=1; \
 	done; exit $$status

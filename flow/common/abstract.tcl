@@ -18,6 +18,11 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
+# Mean clk arrival at the registers, from which the port budgets count
+set latency [open $out/${design}_$corner.latency w]
+puts $latency [format %.3f [mean_clock_arrival clk]]
+close $latency
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

@@ -2,11 +2,15 @@
 # the constraints are read again, then setup and hold are repaired.
 
 source $::env(FLOW_COMMON_DIR)/scan_reorder.tcl
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    source $::env(HOLD_REPAIR_TCL)
+}
 
+# Parasitics come first, since the top's constraints read clock arrivals.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -64,7 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
 
 # Repair after detailed routing, on extracted parasitics at both corners.
 # The port inputs' hold at the fast corner is only seen there, since the
@@ -74,7 +74,10 @@ export ROUTED_REPAIR_TCL = $(FLOW_LEVEL_DIR)/../../tools/post_route.tcl
 export ROUTED_PORT_MARGIN = 0
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 12
+
+# Views for the top's flow whose input checks are the port budgets
+export BUDGET_VIEWS = 1
 
 # Floorplan and scan targets of the checks
 export CHECK_MAX_UTILIZATION = 0.85

@@ -16,18 +16,21 @@ SENSOR_VIEWS := $(PROJECT_DIR)/views/pvt_sensor
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/pb_bank_slow.lib $(SENSOR_VIEWS)/pvt_sensor_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/pb_bank_fast.lib $(SENSOR_VIEWS)/pvt_sensor_fast.lib
+# The layout flow times the banks by their budget views, whose input checks
+# are the port budgets; synthesis, the checks and sign-off read the views
+# of the bank's own timing.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/pb_bank_slow_budget.lib $(SENSOR_VIEWS)/pvt_sensor_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/pb_bank_fast_budget.lib $(SENSOR_VIEWS)/pvt_sensor_fast.lib
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/pb_bank.lef $(SENSOR_VIEWS)/pvt_sensor.lef
-export ADDITIONAL_LIBS = $(BANK_VIEWS)/pb_bank_slow.lib $(SENSOR_VIEWS)/pvt_sensor_slow.lib
-export MACRO_LIBS_SS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/pb_bank_slow_budget.lib $(SENSOR_VIEWS)/pvt_sensor_slow.lib
+export MACRO_LIBS_SS = $(BANK_VIEWS)/pb_bank_slow.lib $(SENSOR_VIEWS)/pvt_sensor_slow.lib
 export MACRO_LIBS_TT = $(BANK_VIEWS)/pb_bank_typ.lib $(SENSOR_VIEWS)/pvt_sensor_typ.lib
 export MACRO_LIBS_FF = $(BANK_VIEWS)/pb_bank_fast.lib $(SENSOR_VIEWS)/pvt_sensor_fast.lib
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pb_bank/results/6_final.gds
 # The sensor and the banks' SRAMs have abstracts without layout.
 export GDS_ALLOW_EMPTY = pvt_sensor|fakeram_.*
 # A new bank run or sensor view starts the top again from synthesis.
-LEVEL_VIEWS = $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF) $(ADDITIONAL_GDS)
+LEVEL_VIEWS = $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF) $(ADDITIONAL_GDS)
 
 # Synthesis
 # Each write tap and crossbar link stays a unit, so that no cell joins the
@@ -60,6 +63,11 @@ export MAX_ROUTING_LAYER = M7
 # nets above the leaves take the two top layers, whose resistance is a
 # half to a quarter of the lower ones'.
 export MIN_CLK_ROUTING_LAYER = M6
+# Input ports count their hold from the mean clock arrival, so every port
+# path pays the derates on the whole tree (about 64 ps at FF on 380 ps).
+# The tree is built of LVT buffers, which are faster.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # Pins: the neighbours' order west to east on the south edge, each bus with
 # bit 0 first, then the register port, reset, clock and scan on the west
@@ -104,11 +112,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
 # setup and hold are repaired once more on the extracted routes.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_detail_route.tcl
 export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/post_route.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 6
 # The banks' timing views read the write paths into the far banks about
 # 7 ps better than flat timing with the banks' own parasitics, so setup is
 # repaired with 15 ps in hand.
-export SETUP_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 22
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 

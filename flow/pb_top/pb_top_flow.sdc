@@ -14,12 +14,8 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # ask for 1 ns from the west edge to the sensor column.
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks sens_clk]
 
-# Hold into the banks
-# A bank's timing view asks at each input pin for the hold that the bank
-# itself needs, and the bank's own repair leaves about 20 ps over the 30 ps
-# that its budget lets an input move after the mean clock arrival. Repaired
-# to that view alone, the top delivered br_row to bank 7 only 19 ps after
-# the mean arrival in flat timing. The top's repair therefore works with
-# 25 ps more hold uncertainty at the bank clock pins, so that every input
-# stays inside its budget in every placement.
-set_clock_uncertainty -hold 35 [get_pins g_bank*/clk]
+# Bank inputs
+# The flow reads each bank's view with its input checks set to the port
+# budgets, so that the top delivers every bank input inside its share in
+# every placement (scripts/budget_view.py). The view itself asks only what
+# the bank's own wire needs, which leaves more wherever that wire is short.

@@ -10,3 +10,7 @@ export TARGET_SENSOR_HALO = 5.0
 # sign-off's table places
 export CHECK_MAX_SUPPLY_LAYER = M9
 export CHECK_GRID_TERMINALS = 0
+
+# Port groups and blocks of the hold buffer breakdown
+export BREAKDOWN_PORT_GROUPS = wr0_ wr1_ rq0_ rq1_ hd0_ hd1_ reg_ rst_n sens_rst_n
+export BREAKDOWN_BANK_CELL = pb_bank
