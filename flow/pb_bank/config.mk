@@ -64,6 +64,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
+# Margins, derived in the specification (section Layout margins): hold
+# covers the flow's extraction against sign-off's, and setup the floor of
+# 10 ps with 2 ps for the same.
 export HOLD_SLACK_MARGIN = 5
 
 # Repair after detailed routing, on extracted parasitics at both corners.

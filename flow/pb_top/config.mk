@@ -112,10 +112,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
 # setup and hold are repaired once more on the extracted routes.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_detail_route.tcl
 export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/post_route.tcl
+# Margins, derived in the specification (section Layout margins): hold
+# covers the flow's extraction against sign-off's, and setup the floor of
+# 15 ps with the 7 ps that the bank views hide from flat timing.
 export HOLD_SLACK_MARGIN = 6
-# The banks' timing views read the write paths into the far banks about
-# 7 ps better than flat timing with the banks' own parasitics, so setup is
-# repaired with 15 ps in hand.
 export SETUP_SLACK_MARGIN = 22
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
