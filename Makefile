@@ -245,7 +245,12 @@ signoff-checks:
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := SS:slow TT:typ FF:fast
+# The kit's sequential libraries as sign-off reads them: without the clock
+# gate's conditions, under which a gate whose test enable is held high in
+# shift passes no clock edge, and the registers behind it go untimed.
+SIGNOFF_KIT_DIR := build/signoff/pb_top/liberty$(PLATFORM_DIR)/lib/NLDM
 HANDOFF_SOURCES := build/pb_top/results/6_final.gds build/pb_top/results/6_final.def \
+  $(foreach c,SS TT FF,$(foreach lib,$(call kit_cell_libs,$(c)),$(if $(findstring _SEQ_,$(lib)),$(SIGNOFF_KIT_DIR)/$(notdir $(lib))))) \
   build/pb_top/results/6_final.v build/pb_bank/results/6_final.v build/pb_top/abstract/pb_top.lef \
   $(foreach c,slow typ fast,build/pb_bank/abstract/pb_bank_$(c).lib) \
   $(foreach l,pb_top pb_bank,$(foreach c,SS TT FF,build/signoff/$(l)/parasitics/$(c).spef)) \
@@ -256,6 +261,10 @@ HANDOFF_RUN = commit $(shell git describe --always --dirty --abbrev=12 2>/dev/nu
 HANDOFF_SESSIONS ?= 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LIB_NOTE := /* Estimate: the bank SRAMs have a single Liberty view, at 0.7 V and 25 C, which the bank views read at every corner with derates. */
+
+SEQ_NOTE := /* The kit's sequential library as the sign-off command reads it, with the clock gates' when conditions taken out. */
+handoff_kit = $(foreach lib,$(call kit_cell_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF)/lib/kit/$(notdir $(lib)),$(lib)))
+handoff_libs = $(call handoff_kit,$(1)) $(MACRO_LIBS_$(1))
 STA ?= sta
 
 .PHONY: handoff handoff-sdc check-handoff check-handoff-sdc check-handoff-arcs check-handoff-scan
@@ -263,7 +272,9 @@ STA ?= sta
 handoff: $(SCAN_SHIFT_DIR)/cells/cells.f
 	@for f in $(HANDOFF_SOURCES); do test -s $$f || { echo "handoff: missing $$f"; exit 1; }; done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc sensor scan) $(HANDOFF_WORK)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib lib/kit netlist spef sdc sensor scan) $(HANDOFF_WORK)
+	for f in $(SIGNOFF_KIT_DIR)/asap7sc7p5t_SEQ_*.lib; do \
+	  { echo '$(SEQ_NOTE)'; cat $$f; } > $(HANDOFF)/lib/kit/$$(basename $$f); done
 	cp build/pb_top/results/6_final.gds $(HANDOFF)/gds/pb_top.gds
 	$(PYTHON) $(HANDOFF_VIEWS) lef build/pb_top/abstract/pb_top.lef $(HANDOFF)/lef/pb_top.lef
 	for l in pb_top pb_bank; do cp build/$$l/results/6_final.v $(HANDOFF)/netlist/$$l.v; \
@@ -287,7 +298,7 @@ handoff-sdc:
 	@mkdir -p $(HANDOFF_WORK)
 	@for mode in func shift; do for pair in $(HANDOFF_CORNERS); do echo "$$mode $${pair%:*} $${pair#*:}"; done; done \
 	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'mode=$$0 corner=$$1 view=$$2; \
-	  case $$view in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  case $$view in slow) libs="$(call handoff_libs,SS)";; typ) libs="$(call handoff_libs,TT)";; fast) libs="$(call handoff_libs,FF)";; esac; \
 	  HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_LIBS="$$libs" HANDOFF_DEF=build/pb_top/results/6_final.def \
 	  HANDOFF_SPEF=build/signoff/pb_top/parasitics/$$corner.spef HANDOFF_MODE_SDC=flow/pb_top/pb_top_$$mode.sdc \
 	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_RUN="$(HANDOFF_RUN)" \
@@ -318,7 +329,7 @@ check-handoff-sdc:
 	@mkdir -p $(HANDOFF_WORK)
 	@for mode in func shift; do for pair in $(HANDOFF_CORNERS); do echo "$$mode $${pair%:*} $${pair#*:}"; done; done \
 	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'mode=$$0 corner=$$1 view=$$2; \
-	  case $$view in slow) kit="$(call kit_cell_libs,SS)";; typ) kit="$(call kit_cell_libs,TT)";; fast) kit="$(call kit_cell_libs,FF)";; esac; \
+	  case $$view in slow) kit="$(call handoff_kit,SS)";; typ) kit="$(call handoff_kit,TT)";; fast) kit="$(call handoff_kit,FF)";; esac; \
 	  CHECK_LIBS="$$kit $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF)/sensor/pvt_sensor_$$view.lib" \
 	  CHECK_NETLIST=$(HANDOFF)/netlist/pb_top.v CHECK_SPEF=$(HANDOFF)/spef/pb_top_$$corner.spef \
 	  CHECK_SDC=$(HANDOFF)/sdc/pb_top_$${mode}_$$corner.sdc CHECK_OUT=$(HANDOFF_WORK)/slack_$${mode}_$$corner.txt \
@@ -334,7 +345,7 @@ check-handoff-arcs:
 	@mkdir -p $(HANDOFF_WORK)
 	@for pair in $(HANDOFF_CORNERS); do echo "$${pair%:*} $${pair#*:}"; done \
 	| xargs -P 3 -L 1 bash -c 'corner=$$0 view=$$1; \
-	  case $$view in slow) kit="$(call kit_cell_libs,SS)";; typ) kit="$(call kit_cell_libs,TT)";; fast) kit="$(call kit_cell_libs,FF)";; esac; \
+	  case $$view in slow) kit="$(call handoff_kit,SS)";; typ) kit="$(call handoff_kit,TT)";; fast) kit="$(call handoff_kit,FF)";; esac; \
 	  $(PYTHON) $(HANDOFF_VIEWS) arcs-sdc $(HANDOFF)/sdc/pb_top_func_$$corner.sdc $(HANDOFF_WORK)/arcs_$$corner.sdc || exit 1; \
 	  ports=$$($(PYTHON) $(HANDOFF_VIEWS) ports $(HANDOFF)/lib/pb_top_$$view.lib) || exit 1; \
 	  ARCS_LIBS="$$kit $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF)/sensor/pvt_sensor_$$view.lib" \

@@ -161,3 +161,83 @@ named by their ``+test`` plusarg.
        new rows, one row to spare. The specification gives the count.
      - protocol model ``alloc_pipeline``; ``fill``; allocator assertion on
        the free-row register
+
+The hold buffer work of release 1.1 was checked against the budgets in the
+same way before it started (HR1 to HR5). HR6 and HR7 cover the changes to
+the constraints and the scan structure that the work made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HR1
+     - The bank's flow repaired setup to 0 ps, so its +15.0 ps was spare
+       slack of one layout. A lower hold margin once took 16 ps of setup on
+       the allocator's writes into the meta SRAM, which would leave the bank
+       under a floor of 10 ps. The top repaired to 15 ps while the bank views
+       hide about 7 ps from flat timing.
+     - serious
+     - Each level's setup margin aims at its floor: 12 ps in the bank, 22 ps
+       at the top (specification, section Layout margins). Every hold step
+       was judged at global route under them.
+     - setup WNS at SS of both levels and of ``make flat-timing`` in the
+       release 1.1 record
+   * - HR2
+     - The top added 25 ps of hold uncertainty at the bank clock pins, sized
+       on the bank's 20 ps margin, and flat timing had 4.9 ps to spare. A
+       bank margin of 15 ps with a top margin of 5 ps fails the input hold
+       budget while both levels pass sign-off.
+     - serious
+     - The top's flow times every bank input against its budget through a
+       budget view of the bank, so the extra uncertainty is gone and neither
+       level's margin enters the other's.
+     - ``make flat-timing``, input hold budget in all eight placements
+   * - HR3
+     - Sign-off credits back the trunk that launch and capture share, so a
+       new clock entry cannot shorten what a crossbar register behind a bank
+       beat pays. The south edge's middle falls inside ``wr1_data``.
+     - serious
+     - The clock pin stays. The port paths, which pay the derates on the
+       whole tree, get a faster tree of LVT buffers. The bank's insertion
+       delay against the top's branch was not changed (see the run record).
+     - the breakdown's split by class and the clock latency at SS and FF in
+       the run record
+   * - HR4
+     - The release run was to be made on the commit that ends the work, but
+       its record can only be committed after it.
+     - serious
+     - The run is made on the commit with the final scripts and the renewed
+       ``runs/signoff.csv``; only the run record and the README follow it.
+     - the release run record with its commit and both DEF sums
+   * - HR5
+     - The scan stitch runs before the tree exists, so links within one
+       clock gate that cross leaves keep their skew.
+     - serious
+     - The stitch groups flops by clock gate at global placement, and each
+       gate's run is ordered by tree leaf after the tree, before hold repair,
+       keeping chain lengths and ports.
+     - links across leaves counted in the run record; ``make scan-shift``;
+       ``make check-handoff-scan``
+   * - HR6
+     - A budget view asks for 30 ps of hold at every bank input where the
+       bank's own view asks for less, so the top could add buffers that the
+       bank never needed, and a wrong insertion delay in it would move every
+       budget.
+     - minor
+     - The insertion delay is the bank's mean clock arrival, written by its
+       abstract stage for each corner from the same layout as its views.
+       Flat timing checks both sides of every budget.
+     - ``make flat-timing``; the breakdown's class of bank pins
+   * - HR7
+     - A scan chain reordered after the tree could end on a synchronizer's
+       first stage, lose or repeat a flop, or keep a buffer that no longer
+       drives anything.
+     - minor
+     - The reorder keeps the last flop of each chain, checks that every
+       chain holds the same flops, and removes buffers left without load.
+     - ``make scan-shift``; ``make check-handoff-scan``

@@ -8,11 +8,12 @@ sensor's 50 MHz ``sens_clk``. The chip places it, feeds three supplies
 through its bumps, routes to pins on three edges and times it with the
 Liberty models or flat with the netlists and parasitics of the hand-off.
 
-Every figure below names its run. s03 is the sign-off run of the bank layout
-r15 and the top layout t20. s04, a run of ``make signoff``, rebuilt the top,
-and s05, s06 and s07, runs of ``make signoff`` from a clean checkout, gave
-the same layouts as s04 byte for byte, with the same figures. Release 1.0.1
-is the hand-off of s07 (``runs/s07_release.rst``).
+Every figure below names its run. Release 1.1 changed the layouts of both
+levels to recover their hold buffers (run record h01). h8 is the run of
+``make record`` on them, with sign-off, every project check and the
+hand-off, and s08, a run of ``make signoff`` from a clean checkout, is the
+release run. Figures of release 1.0.1 come from s03 to s07, the sign-off
+runs of the bank layout r15 and the top layout t20 and its rebuild s04.
 
 Outline and placement
 ---------------------
@@ -170,35 +171,34 @@ Power). The drops add, so a bank cell sees at most 1.61% of the 2% on ``VDD``.
      - Share
      - Static drop
      - Run
-   * - bank (r15)
+   * - bank
      - ``VDD``, ``VSS``
      - 0.5%
-     - 0.38%
-     - s03
-   * - top (t20)
+     - 0.38%, 0.36%
+     - h8
+   * - top
      - ``VDD``
      - 1.5%
      - 1.23% (8.6 mV)
-     - s03
-   * - top (t20)
+     - h8
+   * - top
      - ``VSS``
      - 1.5%
      - 1.03%
-     - s03
-   * - top (t20)
+     - h8
+   * - top
      - ``VDD_SENSOR``
      - 1.5%
      - 0.08%
-     - s03
+     - h8
 
 The 2% counts from the bump sites, so the drop in the bumps, the package
 and the chip's supplies comes on top of it.
 
-Sign-off's power check gives 599.4 mW for the whole block on the testbench's
-sustained workload at TT (s03), and s04 recorded 599.7 mW. The eight banks
-take 537.9 mW of it (67.2 mW each in r15, about half of it the SRAMs'
-assumed 34.5 mW), the sensor its assumed 1 mW, and the top's own cells
-about 60 mW. The activity comes from a simulation without cell delays, so
+Sign-off's power check gives 596.5 mW for the whole block on the testbench's
+sustained workload at TT (h8, against 599.7 mW in 1.0.1). The eight banks
+take 536.4 mW of it (67.1 mW each, about half of it the SRAMs' assumed
+34.5 mW), the sensor its assumed 1 mW, and the top's own cells about 59 mW. The activity comes from a simulation without cell delays, so
 glitch power is left out. At 0.7 V the block draws about 0.86 A.
 
 Clocks
@@ -214,9 +214,10 @@ Insertion delays are counted from the input of the ``BUFx4_ASAP7_75t_R``
 that the SDCs assume at each clock pin to the clock pins of the top's
 registers (the 6,804 ``clk`` flops and 47 ``sens_clk`` flops, without clock
 gates), midway between early and late arrival. The means are sign-off's
-clock figures of s04. The ranges were read with OpenSTA in OpenROAD on the
-routed top of s04 with sign-off's SS and FF parasitics and the functional
-SDC, and the means agree with sign-off's. The TT ranges were not read.
+clock figures of h8. The ranges were read with OpenSTA in OpenROAD on the
+routed top of h8 with sign-off's SS and FF parasitics and the functional
+SDC (``make hold-breakdown``), and the means agree with sign-off's. The TT
+ranges were not read. The top's tree is built of LVT buffers since 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -227,31 +228,31 @@ SDC, and the means agree with sign-off's. The TT ranges were not read.
      - Earliest to latest (ps)
    * - ``clk``
      - SS
-     - 565.2
-     - 553.2 to 587.9
+     - 567.6
+     - 558.2 to 581.1
    * - ``clk``
      - TT
-     - 422.3
+     - 443.5
      - not read
    * - ``clk``
      - FF
-     - 338.3
-     - 323.3 to 359.9
+     - 372.0
+     - 363.5 to 383.1
    * - ``sens_clk``
      - SS
-     - 251.9
-     - 251.6 to 252.3
+     - 172.9
+     - 172.6 to 173.2
    * - ``sens_clk``
      - TT
-     - 183.9
+     - 134.3
      - not read
    * - ``sens_clk``
      - FF
-     - 144.6
-     - 144.1 to 145.0
+     - 112.2
+     - 111.7 to 112.7
 
 The banks' flops sit behind their own trees. Flat timing across both levels
-(``make flat-timing``, s04) times them together with the top's registers and
+(``make flat-timing``, h8) times them together with the top's registers and
 passes at SS and FF. The hand-off's ``budgets.rst`` gives the insertion
 delays measured on the layout that the hand-off comes from, and its figures
 take precedence wherever the two differ.
@@ -266,7 +267,7 @@ mean above.
 
 For example, suppose the chip's tree clocks the packet processor's flops at
 900 ps at SS. It should then reach the driver of the ``clk`` pin at
-900 − 565 = 335 ps. A write beat launched by those flops has its 400 ps
+900 − 568 = 332 ps. A write beat launched by those flops has its 400 ps
 to reach the pin, and the block keeps the remaining 600 ps less the 30 ps
 setup uncertainty. Flops of the neighbour that are clocked 10 ps later than
 the block's mean take 10 ps from the 400 ps. Flops clocked 10 ps earlier
@@ -284,8 +285,8 @@ a ``BUFx4_ASAP7_75t_R``, and every output drives 4.0 fF. A chip that loads
 an output more, or drives an input with a weaker cell or a long wire, must
 time the pin again. Both modes add 30 ps setup and 10 ps hold uncertainty
 and 5% early and late derates on cells and nets. With these budgets the
-top's worst setup slack at SS was +19.3 ps and its worst hold slack at FF
-+19.3 ps in s03 (+20.0 ps and +19.3 ps in s04).
+top's worst setup slack at SS is +70.3 ps and its worst hold slack at FF
++1.8 ps (h8), against +20.0 ps and +19.3 ps in 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -352,11 +353,15 @@ writes it out (``sdc/pb_top_{func,shift}_{SS,TT,FF}.sdc``), so every port
 delay names its reference pin, and the head of the file says which register
 that is, which commit and layout it comes from, and the units (ps, fF). At
 SS the functional budgets refer to
-``u_handle_return.g_queue[0].entry[2][15]$_DFFE_PP_/CLK`` and at FF to
-``u_egress_xbar.g_port[1].west_beat[347]$_DFF_P_/CLK``, so each file holds
-only at its own corner. Read with the hand-off's netlist, SPEF and Liberty
-in OpenSTA, each file gives sign-off's worst setup and hold slack of its mode
-and corner to within 0.01 ps (s07, ``check.log``). A chip flow that keeps
+``u_ingress0.beat_data[222]$_DFF_P_/CLK`` and at FF to
+``u_regs.counter[217]$_DFF_P_/CLK`` (h8), so each file holds only at its own
+corner. Read with the hand-off's netlist, SPEF and Liberty in OpenSTA, each
+file gives sign-off's worst setup and hold slack of its mode and corner to
+within 0.01 ps (h8, ``check.log``). The hand-off carries the kit's
+sequential libraries as sign-off reads them (``lib/kit/``), without the
+clock gates' ``when`` conditions: with the kit's own, a gate whose test
+enable is held high in shift passes no clock edge, the registers behind it
+go untimed, and the shift mode's hold at FF read 2.3 ps above sign-off's. A chip flow that keeps
 one SDC for all corners can instead refer the budgets to the mean insertion
 delay above, as a clock latency on the virtual clock of its port
 constraints.
@@ -400,7 +405,7 @@ Scan
 Every register is a scan flop, and every clock gate is the ASAP7 ICG with
 its test enable on ``scan_en``. The 41 chains are numbered as the bits of
 ``scan_in`` and ``scan_out``. The lengths and polarities below were traced
-on the routed netlists by ``make scan-shift`` in s07
+on the routed netlists by ``make scan-shift`` in h8
 (``scripts/scan_chains.py`` traces the chains, and ``tools/scan_shift.mk``
 shifts a pattern through each one in the simulator).
 
@@ -440,6 +445,11 @@ cannot pulse the two clocks at their own periods.
      - ``clk``
      - 851
      - inverting
+
+Since 1.1 each chain takes the flops behind one clock gate in a row, and
+within a gate those on one leaf of the tree, so that 6,564 of the top's
+6,842 links between two flops share a leaf, and 3,143 of a bank's 3,555
+(run record h01).
    * - 40
      - ``sens_clk``
      - 47
@@ -465,7 +475,7 @@ The sensor (24 by 30 um) sits at (341.472, 325.45) to (365.472, 355.45) in
 the block. Its keep-out, the sensor and its 5 um halo, is (336.472, 320.45)
 to (370.472, 360.45). It holds no cells, and no signal wires but the
 sensor's own code nets and its clock. ``make check-targets`` confirms this
-on the routed top of s04 (71,794 routed signal nets read, none crossing).
+on the routed top of h8 (62,405 routed signal nets read, none crossing).
 The abstract obstructs the keep-out with the rest of the block, so the chip
 needs only to keep signal wires of its bump layer off it.
 
@@ -489,19 +499,21 @@ therefore know only the functional mode. Their setup and hold arcs carry
 the SDC's 5% derates and leave out its uncertainty, their clock-to-output
 and clock-tree arcs carry no derate, and the chip adds its own uncertainty
 and output derates. The clock-tree arcs give the earliest and latest arrival
-at every register of the block, the banks' own trees included: 498.4 to
-602.1 ps for ``clk`` at SS and 303.2 to 393.6 ps at FF.
+at every register of the block, the banks' own trees included: 499.7 to
+582.7 ps for ``clk`` at SS, 391.1 to 462.8 ps at TT and 328.1 to 393.4 ps at
+FF (rising edge, h8).
 
 Inside the models each bank is its own view (``lib/pb_bank_*.lib``, the
 views that the top's sign-off read). These were written by the layout tool
 from the bank's routed layout with the layout flow's own extraction, not
 sign-off's, each corner in a session of its own.
 Flat timing with sign-off's parasitics of both levels (``make flat-timing``)
-gave +19.1 ps of setup at SS and +17.8 ps of hold at FF, against +20.0 ps
-and +19.3 ps through the bank views, so the views hide up to about 1.5 ps.
+gave +57.7 ps of setup at SS and +3.0 ps of hold at FF in h8, against
++70.3 ps and +1.8 ps through the bank views (+19.1 and +17.8 ps against
++20.0 and +19.3 ps in 1.0.1).
 
-``make check-handoff`` holds every arc of the SS and FF models (19,320 in
-all at 2,413 ports: setup, hold, clock to output early and late, and the
+``make check-handoff`` holds every arc of the SS, TT and FF models (28,980
+in all at 2,413 ports: setup, hold, clock to output early and late, and the
 clock-tree arcs) against the routed top, timed in OpenSTA from the
 hand-off's netlist, SPEF, SDC and bank views at the model's own conditions:
 no input slew, no external load, no uncertainty. The budget of 2 ps was
@@ -509,8 +521,8 @@ set from what the model's storage can change (table values rounded to
 0.01 ps, interpolation of the bank's clock-tree tables between slew points)
 and 1 ps for the model writer's own delay calculation. It was written
 after a first look at the setup and hold arcs of three ports and before the
-whole sample was measured. In s07, 19,308 arcs agree within 2 ps. Twelve,
-all on the pessimistic side, stand in ``signoff/pending``:
+whole sample was measured. In h8, 28,951 arcs agree within 2 ps. The
+other 29, all on the pessimistic side, stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -518,15 +530,16 @@ all on the pessimistic side, stand in ``signoff/pending``:
    * - Arcs
      - Model against routed
      - Cause
-   * - ``hd1_ready`` hold, rising input
-     - +5.31 ps at SS, +2.50 ps at FF
-     - the layout tool times the AO32x1 ``_41868_`` on the shortest path at
-       31.4 ps where OpenSTA gives 36.5 ps for the same slew and load
-   * - ``scan_out[24]`` to ``scan_out[31]``, late clock to output
-     - +2.2 to +4.1 ps at SS
-     - nine repeaters across the top from banks 6 and 7, with slews of 90
-       to 160 ps; the layout tool times the path 0.9 ps slower, and the model
-       writer adds the rest, which was not traced further
+   * - ``hd1_ready`` setup, falling input
+     - +4.73 ps at SS, +2.71 ps at TT
+     - not traced on this layout; in 1.0.1 the same port's hold arc
+       differed by the layout tool's and OpenSTA's delays of one AO32x1 on
+       its shortest path (31.4 against 36.5 ps)
+   * - ``scan_out[20]`` to ``scan_out[31]``, late clock to output
+     - +2.1 to +3.6 ps at SS, +2.0 to +2.5 ps at TT (24, 25 and 31)
+     - long repeater chains across the top from banks 5 to 7; in 1.0.1 the
+       layout tool timed such a path 0.9 ps slower and the model writer
+       added the rest, which was not traced further
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. Each has
 one Liberty view, at a typical corner (0.7 V, 25 C), which the flow uses at
@@ -549,10 +562,12 @@ Hand-off views
 that have just passed. ``make check-handoff`` then reads the hand-off's own
 files: every LEF pin on its layer and rectangle of the routed DEF, the south
 pins in the neighbours' order, the supply pins on M8 and M9 only, each SDC
-timed against sign-off's slacks (within 0.5 ps), every arc of the SS and FF
-models against the routed top (within 2 ps, or listed as pending), and the
-scan description against two traces of the chains. Each part was seen to
-fail on a damaged copy (run record s07). ``make signoff`` fails where the
+timed against sign-off's slacks (within 0.5 ps), every arc of the SS, TT
+and FF models against the routed top (within 2 ps, or listed as pending),
+and the scan description against two traces of the chains. Each part was
+seen to fail on a damaged copy (run record s07). In 1.1 the arc check
+failed the two pending rows of 1.0.1 that no longer held an arc over the
+budget, and they were removed. ``make signoff`` fails where the
 check fails.
 
 .. list-table::
@@ -571,6 +586,10 @@ check fails.
    * - ``lib/pb_bank_{slow,typ,fast}.lib``
      - the bank views, to time the top netlist with the banks as cells, as
        sign-off does
+   * - ``lib/kit/``
+     - the kit's sequential libraries at SS, TT and FF as sign-off reads
+       them, without the clock gates' ``when`` conditions, so that the
+       registers behind a gate are timed in shift
    * - ``netlist/pb_top.v``, ``netlist/pb_bank.v``
      - the routed netlists, for flat timing, LVS and gate-level simulation
    * - ``spef/pb_top_{SS,TT,FF}.spef``, ``spef/pb_bank_{SS,TT,FF}.spef``
@@ -607,7 +626,8 @@ bank's SPEF, as ``scripts/flat_timing.tcl`` does::
     }
 
 To time it as sign-off does, with the banks as cells, only the top's netlist
-is read, with the bank views in ``lib/`` and the SDC of the corner, as
+is read, with the bank views in ``lib/``, the sequential libraries of
+``lib/kit/`` in place of the kit's and the SDC of the corner, as
 ``scripts/handoff/check_sdc.tcl`` does::
 
     read_liberty pb_bank_slow.lib

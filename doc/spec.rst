@@ -385,8 +385,9 @@ top's limits hold it as a goal of at most 256,000 um2. The final layouts hold
 less than they were sized for: 51.7% flat in the clean rebuild s05
 (``make check-targets``), because the bank port budgets of the section Bank
 port budgets took about 3,300 hold buffers out of each bank and 13,600 out of
-the top. The outline was not shrunk again, since 51.7% lies within the
-target's band of 50 to 56%.
+the top. Release 1.1 took out another 3,100 a bank and 8,100 at the top (run
+record h01) and holds 50.7% flat (run h8). The outline was not shrunk
+again, since both lie within the target's band of 50 to 56%.
 
 South-edge pins follow the neighbour's order, west to east: ``wr0_``,
 ``rd0_``, ``wr1_``, ``rd1_``, ``hd0_``, ``hd1_``, ``rq0_``, ``rq1_``, each bus
@@ -416,34 +417,33 @@ the top, 225,000 in all. A bank synthesizes to half its estimate. The top
 comes to 1.7 times its estimate, because the two 552-bit write buses and the
 4,096-bit crossbar pass through registered taps and links along the strip
 (6,851 flops at the top, 3,559 in a bank). Layout then adds hold buffers,
-repeaters, port buffers and the clock trees (run record s05, section Cell
-counts).
+repeaters, port buffers and the clock trees (run records s05 and h01).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Estimate
-     - Synthesized (s05)
-     - Routed logic cells (s05)
+     - Synthesized (h8)
+     - Routed logic cells (h8)
    * - ``pb_bank``, each
      - about 26,000
      - 12,918
-     - 21,405
+     - 18,352
    * - ``pb_top``
      - about 17,000
-     - 29,357
-     - 65,937
+     - 29,301
+     - 56,548
    * - flat, eight banks
      - about 225,000
-     - 132,701
-     - 237,177
+     - 132,645
+     - 203,364
 
 Eight banks is the top of the accepted range of 6 to 8. Both write ports
 stay ready while four banks are eligible (section Steering), so with eight
 banks four can run short of free rows before a write port waits, and with six
 only two can. Eight banks also give the most buffer, 256 KB. The design is
-still under the estimate at synthesis (132,701 cells against 225,000).
+still under the estimate at synthesis (132,645 cells against 225,000).
 Nothing was added to reach a size and no function was cut.
 
 Clocks and modes
@@ -525,16 +525,107 @@ used at most 247 ps in the bank. The inputs are now held for 30 ps, which the
 top's launch and wires give with room (hold across the bank pins was at least
 47 ps flat at FF), so the bank needs fewer hold buffers, and the top gets 80%
 of the cycle on inputs. The budgets are the same for every bank, and flat
-timing checks the use of each side in all eight placements. In the signed-off
-layouts (bank run r15, top run t20) the top takes at most 754 ps of an
-input's 800 ps (bank 0, ``bw_data``), the bank at most 245 ps of an output's
-300 ps, and every input arrives at least 34.9 ps after the mean arrival at
-FF (bank 4, ``bw_valid``).
+timing checks the use of each side in all eight placements. In the layouts
+of release 1.1 (run h8) the top takes at most 745 ps of an input's 800 ps
+(bank 7, ``bw_data``), the bank at most 257 ps of an output's 300 ps, and
+every input arrives at least 50.9 ps after the mean arrival at FF.
+
+A bank's timing view asks of each input only what the bank's own wire needs,
+which is less than the budget wherever that wire is short. The top's layout
+flow therefore reads a copy of the view whose input checks are the budgets
+(``scripts/budget_view.py``): setup at 200 ps (``bw_valid`` 300 ps) and hold
+at 30 ps from the bank's mean clock arrival, which the bank's abstract stage
+writes for each corner. Sign-off and the hand-off keep the bank's own views.
+Held to those alone, the top took 807 ps of an input's 800 ps and delivered
+an input 26.4 ps after the mean arrival (run h2).
 
 One pin differs: ``bw_valid`` enables the clock gate of the input data
 register, and the tree clocks that gate about 180 ps ahead of the registers'
 mean arrival, so the top drives it within 700 ps from its tap register beside
 the bank.
+
+Layout margins
+--------------
+
+The layout flow repairs timing with its own extraction, so each level keeps
+a margin over sign-off's 30 ps setup and 10 ps hold uncertainty. The margins
+come from timing every endpoint of the same routed layout twice, once with
+the flow's parasitics and once with sign-off's (``make hold-margin``, on the
+layouts of 1.0.1). The difference is the flow's view minus sign-off's, in
+ps, over the endpoints with less than 60 ps of slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Endpoints
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Largest
+   * - hold at FF
+     - ``pb_bank``
+     - 4,831
+     - -0.7
+     - +0.5
+     - +2.3
+     - +6.8
+   * - hold at FF
+     - ``pb_top``
+     - 10,903
+     - -1.0
+     - +1.0
+     - +5.4
+     - +10.1
+   * - setup at SS
+     - ``pb_bank``
+     - 572
+     - -1.9
+     - -0.5
+     - 0.0
+     - 0.0
+   * - setup at SS
+     - ``pb_top``
+     - 53
+     - -7.0
+     - -2.5
+     - +2.8
+     - +4.2
+
+A positive figure is slack that the flow sees and sign-off does not. The
+largest ones sit at endpoints with plenty of slack (SRAM data inputs with
+55 ps in the bank, scan inputs behind the write beats with 29 ps at the
+top). The hold margin covers the 99th percentile: 5 ps in the bank and 6 ps
+at the top. Three more things were checked before taking so little:
+
+- Flat timing takes nothing from a bank's own hold. Inside every placement
+  the bank's worst hold equals its sign-off figure (19.7 ps in 1.0.1, 5.0 ps
+  in 1.1).
+- The routed repair is the flow's last change to the cells, on its own
+  extraction, and only fill follows it. Global-route estimates, on which the
+  earlier repairs work, differ from the routed figures by -28 to +16 ps in
+  the bank and more at the top, so they set no margin. The routed repair
+  mends what they missed.
+- The flow's extraction reads the top's clock wires about 4.5% faster than
+  sign-off's. Paths from a bank's outputs to the crossbar registers show
+  that in full, since the bank's own tree lies in its view: in run h4, with
+  a margin of 5 ps, the worst of them kept 5.7 ps in the flow and 0.8 ps in
+  sign-off. With 6 ps it keeps 1.8 ps (run h7).
+
+Setup takes the floors of this release: the bank's worst slack at SS must
+stay at least 10 ps, the top's 15 ps and flat timing's 14.1 ps. The bank's
+margin is the floor and 2 ps for the flow's extraction. The top's adds the
+7 ps that the bank views hide from flat timing on the write paths into the
+far banks to its floor. Both levels end far above them (27.5 and 70.3 ps).
+
+The two levels meet at the bank inputs through the budget views above, so
+neither level's hold margin enters the other's. 1.0.1 gave the top 25 ps of
+extra hold uncertainty at the bank clock pins instead, sized on the bank's
+margin, and left 4.9 ps of the input hold budget at its worst pin. With
+budget views the top delivers every input at least 50.9 ps after the mean
+arrival, against 30 ps, because the flow adds the derates on the clock paths
+that the budget leaves out.
 
 Power
 -----

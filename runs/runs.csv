@@ -44,3 +44,14 @@ s06,pb_bank,signoff,sign-off (all modes and corners),0.015,0.000,0.020,,0,3214,2
 s06,pb_top,signoff,sign-off (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s06_release.rst
 s07,pb_bank,signoff,sign-off --release (all modes and corners),0.015,0.000,0.020,,0,3214,21405,s07_release.rst
 s07,pb_top,signoff,sign-off --release (all modes and corners),0.020,0.000,0.019,,0,8022,65937,s07_release.rst
+h1,pb_bank,grt,flow constraints (global routes),,,,,,,,h01_hold_recovery.rst
+h2,pb_bank,signoff,slack and electrical only,0.027,0.000,0.006,,,,,h01_hold_recovery.rst
+h2,pb_top,signoff,slack and electrical only,0.031,0.000,0.005,,,,,h01_hold_recovery.rst
+h3,pb_top,signoff,slack and electrical only,0.043,0.000,0.003,,,,,h01_hold_recovery.rst
+h4,pb_bank,signoff,slack and electrical only,0.028,0.000,0.005,,,,,h01_hold_recovery.rst
+h4,pb_top,signoff,slack and electrical only,0.067,0.000,0.001,,,,,h01_hold_recovery.rst
+h5,pb_bank,finish,functional mode (flow extraction),0.025,0.000,0.006,,,,,h01_hold_recovery.rst
+h6,pb_top,finish,functional mode (flow extraction),0.042,0.000,0.005,,,,,h01_hold_recovery.rst
+h7,pb_top,signoff,slack and electrical only,0.070,0.000,0.002,,,,,h01_hold_recovery.rst
+h8,pb_bank,signoff,sign-off --record (all modes and corners),0.028,0.000,0.005,,0,2977,18352,h01_hold_recovery.rst
+h8,pb_top,signoff,sign-off --record (all modes and corners),0.070,0.000,0.002,,0,7279,56548,h01_hold_recovery.rst
