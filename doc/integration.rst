@@ -522,7 +522,10 @@ set from what the model's storage can change (table values rounded to
 and 1 ps for the model writer's own delay calculation. It was written
 after a first look at the setup and hold arcs of three ports and before the
 whole sample was measured. In h8, 28,951 arcs agree within 2 ps. The
-other 29, all on the pessimistic side, stand in ``signoff/pending``:
+other 29, all on the pessimistic side, stand in ``signoff/pending``. The
+release run s08 of the same commit routed the top differently in detail
+(the router's result is not repeatable between runs) and found one more,
+``hd1_ready``'s falling hold arc at SS, 2.22 ps over:
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +533,8 @@ other 29, all on the pessimistic side, stand in ``signoff/pending``:
    * - Arcs
      - Model against routed
      - Cause
-   * - ``hd1_ready`` setup, falling input
-     - +4.73 ps at SS, +2.71 ps at TT
+   * - ``hd1_ready`` setup, falling input, and in s08 hold, falling input
+     - setup +4.73 ps at SS and +2.71 ps at TT, hold +2.22 ps at SS
      - not traced on this layout; in 1.0.1 the same port's hold arc
        differed by the layout tool's and OpenSTA's delays of one AO32x1 on
        its shortest path (31.4 against 36.5 ps)
