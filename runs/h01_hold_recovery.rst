@@ -162,9 +162,14 @@ margin, and the rest (hold time less data delay). In ps:
 
 Of the scan links between two flops, 892 of 3,555 in the bank and 4,311 of
 6,842 at the top shared a clock leaf. The hold buffers cost 310.7 um2 in the
-bank (9.7% of its cell area) and 1,329 um2 at the top (16.6%), and 0.43 mW
-of the bank's 67.24 mW and 5.5 mW of the top's power at TT with the
-workload.
+bank (9.7% of its cell area) and 1,329 um2 at the top (16.6%). Of sign-off's
+power at TT with the workload they took 0.43 mW of the bank's 67.24 mW
+(0.6%, or 6.3% of its standard cells' 6.75 mW) and 5.50 mW of the top's
+599.75 mW (0.9%, or 9.0% of its own cells' 61 mW, the banks' power
+counted in the banks), most of it internal power. The breakdown sums
+sign-off's power per instance, which gives the SRAMs less than sign-off's
+total counts for them, so shares are given against the standard cells and
+against sign-off's total.
 
 The causes, read from these tables:
 
@@ -188,8 +193,11 @@ The causes, read from these tables:
 Fixes
 -----
 
-Each was judged at global route on both levels and kept if it recovered
-buffers without losing the floors of setup.
+A level takes about three minutes from RTL to its routed layout here, so
+each fix was judged on the routed layouts of both levels, with the counts
+at global route and after routing and sign-off's slack and electrical
+checks, and kept if it recovered buffers without losing the floors of
+setup.
 
 - Scan chains keep each clock gate's flops together at the stitch, in the
   order of the stripe's route, and are ordered by tree leaf within each
@@ -389,3 +397,15 @@ What is left
   endpoint. The spare counts are at FF only.
 - ``make hold-margin`` compares the flow's extraction with sign-off's on
   1.0.1's layouts only. It was not run on the release 1.1 layouts.
+- The top's detailed route in the working checkout (h8) differs from that
+  of the clean checkouts. The release runs s08 and s09 reached global
+  routing with results equal to h8's byte for byte, and then gave each
+  other's routed DEF byte for byte but not h8's (7,777 hold buffers against
+  7,770, slack within 0.1 ps). The bank's routes were equal everywhere. The
+  cause was not found: the router's log differs only in its times and
+  memory. The release's figures are s09's.
+- The reorder of the scan chains stops with its own message on a scan input
+  that comes from neither a flop nor a port through buffers, and with a
+  plain Tcl error on a scan input left unconnected (seen on a bank layout
+  with one input cut). It accepts only buffers between two flops of a
+  chain.

@@ -55,3 +55,7 @@ h6,pb_top,finish,functional mode (flow extraction),0.042,0.000,0.005,,,,,h01_hol
 h7,pb_top,signoff,slack and electrical only,0.070,0.000,0.002,,,,,h01_hold_recovery.rst
 h8,pb_bank,signoff,sign-off --record (all modes and corners),0.028,0.000,0.005,,0,2977,18352,h01_hold_recovery.rst
 h8,pb_top,signoff,sign-off --record (all modes and corners),0.070,0.000,0.002,,0,7279,56548,h01_hold_recovery.rst
+s08,pb_bank,signoff,sign-off --release (all modes and corners),0.028,0.000,0.005,,0,2977,18352,s09_release.rst
+s08,pb_top,signoff,sign-off --release (all modes and corners),0.070,0.000,0.002,,0,7280,56555,s09_release.rst
+s09,pb_bank,signoff,sign-off --release (all modes and corners),0.028,0.000,0.005,,0,2977,18352,s09_release.rst
+s09,pb_top,signoff,sign-off --release (all modes and corners),0.070,0.000,0.002,,0,7280,56555,s09_release.rst
