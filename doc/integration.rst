@@ -445,15 +445,15 @@ cannot pulse the two clocks at their own periods.
      - ``clk``
      - 851
      - inverting
+   * - 40
+     - ``sens_clk``
+     - 47
+     - inverting
 
 Since 1.1 each chain takes the flops behind one clock gate in a row, and
 within a gate those on one leaf of the tree, so that 6,564 of the top's
 6,842 links between two flops share a leaf, and 3,143 of a bank's 3,555
 (run record h01).
-   * - 40
-     - ``sens_clk``
-     - 47
-     - inverting
 
 In shift ``scan_en`` is high, ``clk`` runs at 200 MHz and ``sens_clk`` at
 its 50 MHz, so one load of the longest chain takes 890 cycles (4.45 us).
