@@ -177,8 +177,10 @@ hold-breakdown:
 hold-margin:
 	$(PYTHON) scripts/hold_margin.py $(LEVEL) --release build --work build/hold_margin
 
-# CI: sign-off's own checks of both levels and their early checks (the
-# bank on its placed DEF, the top on its synthesized netlist), the bank
+# CI: sign-off's own checks of both levels at both grades (1.0 GHz under
+# pb_bank and pb_top, 1.2 GHz under pb_bank_1200 and pb_top_1200) and their
+# early checks (the bank on its placed DEF, the top on its synthesized
+# netlist), the bank
 # through global placement with its floorplan and constraint checks, and
 # equivalence of the netlist placed there with the RTL.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -187,17 +189,23 @@ CI_SIGNOFF_CORES ?= 12
 .PHONY: ci ci-signoff ci-early ci-flow ci-equivalence
 ci: ci-signoff ci-early ci-flow ci-equivalence
 
+SIGNOFF_CONFIGS := pb_bank pb_top pb_bank_1200 pb_top_1200
+
 ci-signoff:
-	signoff run signoff/pb_bank.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/pb_bank.ci
-	signoff run signoff/pb_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/pb_top.ci
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/$$config.ci \
+	    || exit 1; \
+	done
 
 # The top's synthesis reads the bank's timing views, so the bank is taken
 # to its abstract first (about two minutes).
 ci-early:
 	$(MAKE) LEVEL=pb_bank early
+	$(MAKE) LEVEL=pb_bank EARLY_CONFIG=pb_bank_1200 early
 	$(MAKE) LEVEL=pb_bank abstract
 	$(MAKE) LEVEL=pb_top synth
 	signoff run signoff/pb_top.toml --early build/pb_top/synth/pb_top.v
+	signoff run signoff/pb_top_1200.toml --early build/pb_top/synth/pb_top.v
 
 ci-flow:
 	$(MAKE) LEVEL=pb_bank check-constraints check-floorplan
@@ -205,8 +213,9 @@ ci-flow:
 ci-equivalence:
 	$(MAKE) LEVEL=pb_bank equivalence
 
-# Sign-off of both levels from RTL to GDS, the bank first, since the top
-# takes its views and its report, and then the project's own checks. The
+# Sign-off of both levels from RTL to GDS at both grades, the bank first,
+# since the top takes its views and its report (pb_top_1200 the report of
+# pb_bank_1200), and then the project's own checks. The
 # sign-off command runs with the release bars and compares its figures with
 # the committed runs/signoff.csv; make record renews that file after a
 # change that moves them. The command exits 0 on an open verdict, so the
@@ -221,9 +230,11 @@ SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
 signoff:
 	$(MAKE) LEVEL=pb_bank abstract
 	signoff run signoff/pb_bank.toml --out build/signoff/pb_bank $(SIGNOFF_ARGS)
+	signoff run signoff/pb_bank_1200.toml --out build/signoff/pb_bank_1200 $(SIGNOFF_ARGS)
 	$(MAKE) LEVEL=pb_top abstract
 	cmp build/pb_top/results/bump_sources.toml flow/pb_top/bump_sources.toml
 	signoff run signoff/pb_top.toml --out build/signoff/pb_top $(SIGNOFF_ARGS)
+	signoff run signoff/pb_top_1200.toml --out build/signoff/pb_top_1200 $(SIGNOFF_ARGS)
 	$(MAKE) signoff-checks
 	$(MAKE) LEVEL=pb_top handoff
 
@@ -375,8 +386,10 @@ model:
 
 # Early sign-off of the placed level
 .PHONY: early
+EARLY_CONFIG ?= $(LEVEL)
+
 early: gplace
-	signoff run signoff/$(LEVEL).toml --early $(CHECK_DEF)
+	signoff run signoff/$(EARLY_CONFIG).toml --early $(CHECK_DEF)
 
 # Layout pictures of the placed level
 IMAGE_DEF ?= $(RESULTS)/3_5_place_dp.def

@@ -2,8 +2,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# Clock
-set period 1000
+# Clock: 1000 ps, or the period that CLK_PERIOD_PS gives (833 ps for the
+# 1.2 GHz grade, whose sign-off configuration and layout flow set it)
+set period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1000}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

@@ -1,7 +1,9 @@
 # Top level, functional mode (times in ps, loads in fF)
 
-# Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# Clocks: clk at 1000 ps, or the period that CLK_PERIOD_PS gives (833 ps
+# for the 1.2 GHz grade, whose sign-off configuration and layout flow set it)
+set period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1000}]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name sens_clk -period 20000 [get_ports sens_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -96,6 +98,6 @@ set_output_delay {*}$sensor_outside -min 0 [get_ports {scan_out[40]}]
 # more cycles after the synchronized flag toggles, and the flag and alive
 # bits enter two-flop synchronizers. The data path is bounded to one clk
 # period so that every held bit has settled before the load.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks sens_clk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks sens_clk] -to [get_clocks clk]
 # Hold does not apply between these unrelated clocks; the bound above stays.
 set_false_path -hold -from [get_clocks sens_clk] -to [get_clocks clk]
