@@ -1,5 +1,9 @@
 # Top level, constraints of the layout flow (times in ps, loads in fF)
 
+# One layout serves both grades, so the flow times the faster one: clk at
+# 833 ps. The slower grade's sign-off times the same layout at 1000 ps.
+set ::env(CLK_PERIOD_PS) 833
+
 source [file join [file dirname [info script]] pb_top_func.sdc]
 
 # The flow times scan_en as a port, so that the shift paths get hold
