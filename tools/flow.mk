@@ -16,8 +16,12 @@ export PRE_GLOBAL_ROUTE_TCL := $(HOLD_REPAIR_TCL)
 # RTL's wrappers and the scan swap. The HB delay cells stay barred too:
 # freed for hold repair, they took the place of few buffers and cost 43 ps
 # of setup after global routing.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
-FLOW_DONT_USE := $(SYNTH_DONT_USE) ICG*
+# A level's SYNTH_EXTRA_DONT_USE keeps cells out of synthesis alone, such as
+# the SLVT flavour, which the layout's repair then swaps in only where a
+# path needs it.
+DONT_USE_BASE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE_BASE) $(SYNTH_EXTRA_DONT_USE)
+FLOW_DONT_USE := $(DONT_USE_BASE) ICG*
 
 # Tool versions and cell lists count among every stage's settings.
 FLOW_SETTINGS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1) \
