@@ -19,9 +19,10 @@ import argparse
 import re
 import sys
 
-PERIOD = 1000.0
-SHARES = {"bw_valid": 700.0}
-DEFAULT_SHARE = 800.0
+# The top's flow times the faster grade, clk at 833 ps.
+PERIOD = 833.0
+SHARES = {"bw_valid": 400.0}
+DEFAULT_SHARE = 650.0
 HELD = 30.0
 SETUP_UNCERTAINTY = 30.0
 HOLD_UNCERTAINTY = 10.0

@@ -204,11 +204,26 @@ foreach group [list top {*}$bank_names] {
 set all_mean [lindex [spread [concat {*}[dict values $groups]]] 3]
 
 # Banks
-# The bank's SDCs give the top 80% of the period on inputs and 70% on
-# outputs, 70% for bw_valid in functional mode, and hold inputs for 30 ps.
-set input_share 0.80
-set output_share 0.70
-set valid_share 0.70
+# Budgets of the bank's SDCs, after the mean arrival: the top's part of a
+# functional cycle for each grade, 80% of a shift cycle on inputs and 70%
+# on outputs, and 30 ps of hold on inputs
+if {$mode eq "func"} {
+    set grades {
+        1000 {input 800 valid 700 output 700}
+        833  {input 650 valid 400 output 583}
+    }
+    set grade [format %.0f $period]
+    if {![dict exists $grades $grade]} {
+        error "no bank port budgets for a clk period of $grade ps"
+    }
+    set input_budget [dict get $grades $grade input]
+    set valid_budget [dict get $grades $grade valid]
+    set output_budget [dict get $grades $grade output]
+} else {
+    set input_budget [expr {0.80 * $period}]
+    set valid_budget $input_budget
+    set output_budget [expr {0.70 * $period}]
+}
 set input_hold [sta::time_sta_ui 30e-12]
 set limits [dict create]
 foreach name $bank_names {
@@ -270,11 +285,11 @@ foreach name $bank_names {
             } elseif {$side eq "min"} {
                 set margin $use
             } elseif {$direction eq "out"} {
-                set margin [expr {(1 - $output_share) * $period - $use}]
-            } elseif {$mode eq "func" && $port eq "bw_valid"} {
-                set margin [expr {$valid_share * $period - $use}]
+                set margin [expr {$period - $output_budget - $use}]
+            } elseif {$port eq "bw_valid"} {
+                set margin [expr {$valid_budget - $use}]
             } else {
-                set margin [expr {$input_share * $period - $use}]
+                set margin [expr {$input_budget - $use}]
             }
             dict lappend uses $direction [list $margin $use $port]
             break

@@ -23,12 +23,12 @@ sdc = ["flow/pb_bank/pb_bank_shift.sdc"]
 [[timing.port]]
 name = ["bw_valid"]
 modes = ["func"]
-input_ns = [0.030, 0.583]
+input_ns = [0.030, 0.400]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.030, 0.666]
+input_ns = [0.030, 0.650]
 output_ns = [0.0, 0.583]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

@@ -30,26 +30,35 @@ set_load 4.0 [all_outputs]
 
 # Ports
 # Every input goes straight into a register and every output comes from
-# one. Flat timing across both levels showed the top's write buses and read
-# requests taking up to 780 ps to the far banks, against 250 ps or less on
-# the bank's side, so inputs give the top 80% of the cycle and outputs 70%.
-# Inputs also hold still for 30 ps after the mean arrival, which the top's
-# launch and wires give with room, so the bank needs fewer hold buffers on
-# them. The layout flow adds flow_port_margin to both shares, so that the
-# placer keeps the port registers beside their pins.
-set margin [expr {[info exists ::flow_port_margin] ? $::flow_port_margin : 0.0}]
-set input_share [expr {0.80 + $margin}]
-set output_share [expr {0.70 + $margin}]
+# one. The budgets are the top's part of the cycle in ps after the mean
+# arrival, for each grade (specification, section Bank port budgets): at
+# 1000 ps the top takes 80% on inputs and 70% on outputs, and at 833 ps the
+# write bus crosses the strip from the strip registers, so the top takes
+# 650 ps on inputs and 583 ps on outputs. Inputs also hold still for 30 ps
+# after the mean arrival, which the top's launch and wires give with room,
+# so the bank needs fewer hold buffers on them. The layout flow adds
+# flow_port_margin (a share of the period) to both, so that the placer
+# keeps the port registers beside their pins.
+set budgets {
+  1000 {input 800 valid 700 output 700}
+  833  {input 650 valid 400 output 583}
+}
+if {![dict exists $budgets $period]} {
+  error "no bank port budgets for a clk period of $period ps"
+}
+set budget [dict get $budgets $period]
+set margin [expr {[info exists ::flow_port_margin] ? $::flow_port_margin * $period : 0.0}]
 set input_hold 30
 set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n scan_in* bw_* br_*}]
 set outputs [get_ports {scan_out* ba_* bd_* bs_*}]
-set_input_delay {*}$outside -max [expr {$input_share * $period}] $inputs
+set_input_delay {*}$outside -max [expr {[dict get $budget input] + $margin}] $inputs
 set_input_delay {*}$outside -min $input_hold $inputs
-set_output_delay {*}$outside -max [expr {$output_share * $period}] $outputs
+set_output_delay {*}$outside -max [expr {[dict get $budget output] + $margin}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # The write valid enables the input register's clock gate, which the tree
 # clocks well ahead of the registers' mean arrival. The top drives it from
-# the tap register beside the bank, so it takes 100 ps less of the cycle.
-set_input_delay {*}$outside -max [expr {($input_share - 0.10) * $period}] [get_ports bw_valid]
+# the tap register beside the bank, so it takes a smaller part of the cycle
+# (at 833 ps, 400 ps, which leaves the gate its setup at the early clock).
+set_input_delay {*}$outside -max [expr {[dict get $budget valid] + $margin}] [get_ports bw_valid]
