@@ -47,10 +47,11 @@ Each entry names the register loaded at the end of that cycle.
      - port register
      - port register, same-bank compare for the readies
    * - 1
-     - parity check, length, slot meta, bank choice
+     - parity check, length, bank choice, beat to the strip registers
      - bank decode, same-bank hold
    * - 2
-     - write bus to the bank input register
+     - slot meta and length beside each strip register, write bus to the bank
+       input register
      - request bus to the bank input register
    * - 3
      - allocation, alignment, SRAM write, write result register
@@ -164,7 +165,8 @@ Slot meta byte
 ~~~~~~~~~~~~~~
 
 Each slot has one byte in the 256x64 meta SRAM, at byte lane ``slot`` of word
-``row``. The top builds the four lane bytes of a write in cycle 1.
+``row``. The top builds the four lane bytes of a write in cycle 2, beside each
+strip register of the write bus (see `Write buses and crossbar links`_).
 
 .. list-table::
    :header-rows: 1
@@ -312,17 +314,43 @@ at the ports. The sensor flag synchronizers take no reset, as above.
 Write buses and crossbar links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each write bus runs the length of the strip, and each bank takes one of the
-two through its own tap (``pb_write_tap``), a 2:1 select with its own select
-register, so that the select's fanout of about 550 multiplexers stays under
-that bank. Each half of each read chain is built from one link per bank
-(``pb_xbar_link``): the link ORs its bank's beat, masked by its own select
-registers, into the word that arrives from the farther bank and passes one
-554-bit word on. Synthesis keeps every tap and link as a unit. Without that it
-merged up to three banks' words into one AND-OR cell, so two words crossed
-the strip where the plan has one, and global routing overflowed. With one
-word a chain, a vertical cut of the strip crosses the two write buses and the
-two read chains, about 2,200 wires.
+Each write port loads its beat into two strip registers at the end of
+cycle 1: the 512 data bits, the parity and the parity mismatch of each of
+the four lanes, which the port's own check works out beside its pins, and
+sop, eop and mty, 528 bits in all. The west copy
+(``u_write_bus.g_strip[p].west_beat``) serves banks 0 to 3 and the east copy
+(``east_beat``) banks 4 to 7, each behind its own clock gate, which is
+enabled when the port took a beat. In cycle 2 each copy builds its own lane
+meta bytes and slot count from those bits and drives the taps of its four
+banks. A beat thus crosses the strip in two cycles. Cycle 1 carries it from
+the port register to both copies, and cycle 2 carries one copy's word to at
+most four banks.
+
+We split the bus for the 833 ps grade. Timed at 833 ps on the layouts of
+release 1.1, the single-cycle bus took up to 745 ps in the top alone from the
+port's beat register to banks 0 and 7 at the ends of the 707 um strip, which
+missed the cycle by about 55 ps with the bank's side and overran the top's
+input budget by up to 78 ps. Building the lane bytes in cycle 1, after the
+parity check of the whole beat, missed by 97 ps. The lane parities and
+mismatches still come from cycle 1, since a check of the whole beat in
+cycle 2 would leave only about 20 ps for the wires to the banks. The copies
+cost about 1,020 flops (four of 528 bits in place of two 546-bit beat
+registers). The port keeps its parity check in cycle 1 for the ingress
+parity counter, and a 2-bit slot count register for the handle return, so
+the counters and the handles keep their cycles.
+
+Each bank takes one of the two buses of its half through its own tap
+(``pb_write_tap``), a 2:1 select with its own select register, so that the
+select's fanout of about 550 multiplexers stays under that bank. Each half of
+each read chain is built from one link per bank (``pb_xbar_link``): the link
+ORs its bank's beat, masked by its own select registers, into the word that
+arrives from the farther bank and passes one 554-bit word on. Synthesis keeps
+every tap and link as a unit. Without that it merged up to three banks' words
+into one AND-OR cell, so two words crossed the strip where the plan has one,
+and global routing overflowed. With one word a chain, a vertical cut of the
+strip crosses the two read chains and, depending on where the strip registers
+are placed, two to four write words of about 550 bits (a raw beat on its way
+to a copy, or a copy's word on its way to the taps), so 2,200 to 3,300 wires.
 
 Event counters
 ~~~~~~~~~~~~~~

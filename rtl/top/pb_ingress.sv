@@ -1,9 +1,10 @@
-// Write port: ready, port register, then parity check, slot count and lane meta.
+// Write port: ready, port register, parity check and the slot count.
 // The ready register sits at the pin and is computed from this port's own
 // copies of the eligible snapshot, the turn bit and the count of handles owed.
 // A beat taken in cycle 0 sits in the port register in cycle 1, where we check
-// the parity of the stored words, work out the slot count and build the four
-// lane meta bytes, which are registered at the end of cycle 1 for the write bus.
+// the parity of the stored words beside the pins. The data, each lane's
+// parity and parity mismatch and the beat's framing bits go on to the write
+// bus's strip registers, which build the lane meta bytes in cycle 2.
 module pb_ingress #(
   parameter int NUM_BANKS   = 8,
   parameter int PORT        = 0,
@@ -22,8 +23,7 @@ module pb_ingress #(
   input  logic                 handle_popped,
 
   output logic                 taken,
-  output logic [511:0]         beat_data,
-  output logic [31:0]          beat_meta,
+  output logic [527:0]         beat,
   output logic [1:0]           beat_len,
   output logic                 write_event,
   output logic                 parity_event
@@ -132,7 +132,7 @@ module pb_ingress #(
   // Parity check. Each level reduces neighbouring bits in pin order, words of
   // 16 bits first and then the eight words of a slot lane, so that the wide
   // part of the check stays beside the pins and only a few bits per lane
-  // travel to the beat register.
+  // travel to the strip registers.
   logic [31:0] word_data_parity;
   logic [31:0] word_mismatch;
   logic [3:0]  lane_parity;
@@ -154,35 +154,15 @@ module pb_ingress #(
 
   assign error = |(lane_mismatch & lane_stored);
 
-  // Lane meta bytes: occupied, first, last, bytes minus one, parity
-  logic [3:0][3:0] lane_bytes;
-  logic [31:0]     meta;
+  // To the strip registers: empty count, eop, sop, lane mismatches, lane
+  // parities and data
+  assign beat = {mty, eop, sop, lane_mismatch, lane_parity, data};
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_bytes[lane] = (eop && lane == int'(len)) ? ~mty[3:0] : 4'hf;
-      if (lane_stored[lane]) begin
-        meta[8*lane +: 8] = {lane_parity[lane] ^ error, lane_bytes[lane], eop, sop, 1'b1};
-      end else begin
-        meta[8*lane +: 8] = 8'h00;
-      end
+  // Slot count register for the handle return
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      beat_len <= len;
     end
-  end
-
-  // Write bus register
-  logic beat_clk;
-
-  pb_clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (taken),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_data <= data;
-    beat_meta <= meta;
-    beat_len  <= len;
   end
 
   // Counter events: a write beat in cycle 2, its parity error in cycle 3

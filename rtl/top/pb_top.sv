@@ -85,8 +85,7 @@ module pb_top #(
 
   // Write ports
   logic [1:0]            write_taken;
-  logic [1:0][511:0]     beat_data;
-  logic [1:0][31:0]      beat_meta;
+  logic [1:0][527:0]     write_beat;
   logic [1:0][1:0]       beat_len;
   logic [1:0]            write_event;
   logic [1:0]            ingress_parity_event;
@@ -107,8 +106,7 @@ module pb_top #(
     .bank_eligible (bs_eligible),
     .handle_popped (handle_popped[0]),
     .taken         (write_taken[0]),
-    .beat_data     (beat_data[0]),
-    .beat_meta     (beat_meta[0]),
+    .beat          (write_beat[0]),
     .beat_len      (beat_len[0]),
     .write_event   (write_event[0]),
     .parity_event  (ingress_parity_event[0])
@@ -129,8 +127,7 @@ module pb_top #(
     .bank_eligible (bs_eligible),
     .handle_popped (handle_popped[1]),
     .taken         (write_taken[1]),
-    .beat_data     (beat_data[1]),
-    .beat_meta     (beat_meta[1]),
+    .beat          (write_beat[1]),
     .beat_len      (beat_len[1]),
     .write_event   (write_event[1]),
     .parity_event  (ingress_parity_event[1])
@@ -158,10 +155,10 @@ module pb_top #(
     .clk          (clk),
     .bank_reset_n (bank_reset_n),
     .check_enable (rst_n),
+    .scan_en      (scan_en),
+    .write_taken  (write_taken),
+    .write_beat   (write_beat),
     .write_choice (write_choice),
-    .beat_data    (beat_data),
-    .beat_meta    (beat_meta),
-    .beat_len     (beat_len),
     .bw_valid     (bw_valid),
     .bw_data      (bw_data),
     .bw_meta      (bw_meta),
