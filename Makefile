@@ -170,6 +170,55 @@ hold-breakdown:
 	  --power $(BREAKDOWN_SIGNOFF)/power/instances.tsv \
 	  --output $(BREAKDOWN_DIR)/$(LEVEL).rst --endpoints $(BREAKDOWN_DIR)/$(LEVEL).endpoints.tsv
 
+# Setup endpoints of the signed-off level at the faster grade, by class,
+# with the split of each class's worst path, and the setup and hold window
+# of each port group (setup at SS, hold at FF)
+CYCLE_DIR := $(REPORTS)/cycle_classes
+CYCLE_SIGNOFF ?= build/signoff/$(LEVEL)_1200
+CYCLE_DEF ?= $(RESULTS)/6_final.def
+CYCLE_SDC ?= flow/$(LEVEL)/$(LEVEL)_func.sdc
+CYCLE_PERIOD ?= 833
+CYCLE_THRESHOLDS ?= 0 170
+CYCLE_PORT_GROUPS_pb_bank := bw_data=bw_data* bw_meta=bw_meta*,bw_len* bw_valid=bw_valid br=br_* rst_n=rst_n \
+  scan=scan_in*,scan_out* ba=ba_* bd=bd_* bs=bs_*
+CYCLE_PORT_GROUPS_pb_top := wr0=wr0_* wr1=wr1_* rq0=rq0_* rq1=rq1_* rd0=rd0_* rd1=rd1_* \
+  hd0=hd0_valid,hd0_handle* hd1=hd1_valid,hd1_handle* hd_ready=hd0_ready,hd1_ready reg=reg_* rst_n=rst_n \
+  sens_rst_n=sens_rst_n scan=scan_in*,scan_out*
+cycle_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(CYCLE_SIGNOFF)/liberty$(lib),$(lib)))
+
+# One session is one corner at one threshold (FF gives the port windows'
+# hold). Two run side by side, and every one runs before the tables.
+.PHONY: cycle-classes
+cycle-classes:
+	@mkdir -p $(CYCLE_DIR)
+	@session() { \
+	  local corner=$${1%:*} threshold=$${1#*:} libs log=$(CYCLE_DIR)/$(LEVEL).func-$${1%:*}.$${1#*:}.log; \
+	  libs='$(call cycle_libs,$(FAST_LIBS))'; [ $$corner = SS ] && libs='$(call cycle_libs,$(SLOW_LIBS))'; \
+	  CLK_PERIOD_PS=$(CYCLE_PERIOD) CYCLE_LEFS='$(KIT_LEFS)' CYCLE_LIBS="$$libs" CYCLE_DEF=$(CYCLE_DEF) \
+	    CYCLE_SPEF=$(CYCLE_SIGNOFF)/parasitics/$$corner.spef CYCLE_SDC=$(CYCLE_SDC) CYCLE_LEVEL=$(LEVEL) \
+	    CYCLE_MODE=func CYCLE_CORNER=$$corner CYCLE_THRESHOLD=$$threshold CYCLE_OUT=$(abspath $(CYCLE_DIR)) \
+	    CYCLE_PORT_GROUPS='$(CYCLE_PORT_GROUPS_$(LEVEL))' \
+	    $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/cycle_classes.tcl > $$log 2>&1 \
+	  || { echo "cycle_classes: $$1 failed, see $$log"; grep '^cycle_classes' $$log; return 1; }; \
+	}; \
+	status=0; \
+	set -- FF:0 $(addprefix SS:,$(CYCLE_THRESHOLDS)); \
+	while [ $$# -gt 0 ]; do \
+	  session $$1 & first=$$!; shift; \
+	  second=; \
+	  if [ $$# -gt 0 ]; then session $$1 & second=$$!; shift; fi; \
+	  wait $$first || status=1; \
+	  if [ -n "$$second" ]; then wait $$second || status=1; fi; \
+	done; \
+	[ $$status = 0 ]
+	$(PYTHON) scripts/cycle_classes.py --runs $(CYCLE_DIR) --level $(LEVEL) \
+	  --threshold $(word 1,$(CYCLE_THRESHOLDS)) --wide $(word 2,$(CYCLE_THRESHOLDS)) \
+	  --signoff $(LEVEL)=$(CYCLE_SIGNOFF)/timing/func/SS/sta.tsv \
+	  $(if $(CYCLE_RELEASE),--release $(LEVEL)=$(CYCLE_RELEASE)/timing/func/SS/sta.tsv) \
+	  $(if $(filter pb_top,$(LEVEL)),--bank-latency $(BANK_VIEWS)/pb_bank_slow.latency) \
+	  $(if $(CYCLE_FLAT),--flat $(CYCLE_FLAT)/func833-SS.rpt) \
+	  --output $(CYCLE_DIR)/$(LEVEL).rst --endpoints $(CYCLE_DIR)/$(LEVEL).endpoints.tsv
+
 # Hold and setup slack of every endpoint as the flow's own extraction and
 # global-route estimates give them, against sign-off's, from which the
 # flow's margins are derived (specification, section Layout margins)
