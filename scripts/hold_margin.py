@@ -39,10 +39,15 @@ def libraries(release, level, corner):
     nldm = PLATFORM / "lib" / "NLDM"
     patched = release / "signoff" / level / "liberty" / str(nldm).lstrip("/")
     files = []
-    for threshold in ("RVT", "LVT"):
+    for threshold in ("RVT", "LVT", "SLVT"):
         for family, release_date in FAMILIES.items():
             name = f"asap7sc7p5t_{family}_{threshold}_{corner}_nldm_{release_date}.lib"
-            files.append(str(patched / name if family == "SEQ" else nldm / f"{name}.gz"))
+            if family != "SEQ":
+                files.append(str(nldm / f"{name}.gz"))
+            elif (patched / name).exists():
+                files.append(str(patched / name))
+            else:
+                files.append(str(nldm / name))
     role = {"FF": "fast", "SS": "slow"}[corner]
     if level == "pb_top":
         files.append(str(release / "pb_bank" / "abstract" / f"pb_bank_{role}.lib"))
@@ -54,8 +59,8 @@ def libraries(release, level, corner):
 def lefs(release, level):
     folder = PLATFORM / "lef"
     files = [folder / name for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-                                        "asap7sc7p5t_28_L_1x_220121a.lef", "fakeram_256x128.lef",
-                                        "fakeram_256x64.lef")]
+                                        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+                                        "fakeram_256x128.lef", "fakeram_256x64.lef")]
     if level == "pb_top":
         files += [release / "pb_bank" / "abstract" / "pb_bank.lef",
                   REPOSITORY / "views" / "pvt_sensor" / "pvt_sensor.lef"]

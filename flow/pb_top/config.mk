@@ -10,10 +10,13 @@ export PLATFORM = asap7
 
 # Libraries
 # The banks come as the abstract of their own run, the sensor as its views.
-# RVT comes first, so flops and clock buffers are RVT.
+# RVT comes first, so flops and clock buffers are RVT. Synthesis maps to RVT
+# and LVT only, and the layout's repair swaps SLVT cells in on the paths
+# that miss at 833 ps.
 BANK_VIEWS := $(PROJECT_DIR)/build/pb_bank/abstract
 SENSOR_VIEWS := $(PROJECT_DIR)/views/pvt_sensor
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_EXTRA_DONT_USE = *_ASAP7_75t_SL
 export CORNER = WC
 export CORNERS = slow fast
 # The layout flow times the banks by their budget views, whose input checks
@@ -59,7 +62,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The clock trunk runs the length of the strip from its west pin, so its
+# The clock trunk runs along the strip both ways from the clk pin, so its
 # nets above the leaves take the two top layers, whose resistance is a
 # half to a quarter of the lower ones'.
 export MIN_CLK_ROUTING_LAYER = M6
@@ -70,10 +73,14 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # Pins: the neighbours' order west to east on the south edge, each bus with
-# bit 0 first, then the register port, reset, clock and scan on the west
-# edge, and the sensor clock and reset on the north edge at the column
+# bit 0 first, with clk between the rd0_ and wr1_ groups near the middle of
+# the strip, then the register port, reset and scan on the west edge, and
+# the sensor clock and reset on the north edge at the column. From the
+# middle the tree reaches the banks 64 ps sooner at SS than from the west
+# edge, and every port path pays 5% derates on the whole tree.
 export PIN_GROUPS = {bottom {wr0_data* wr0_valid wr0_ready}} \
   {bottom {rd0_data* rd0_valid}} \
+  {bottom {clk}} \
   {bottom {wr1_data* wr1_valid wr1_ready}} \
   {bottom {rd1_data* rd1_valid}} \
   {bottom {hd0_handle* hd0_valid hd0_ready}} \
@@ -81,7 +88,7 @@ export PIN_GROUPS = {bottom {wr0_data* wr0_valid wr0_ready}} \
   {bottom {rq0_handle* rq0_valid rq0_ready}} \
   {bottom {rq1_handle* rq1_valid rq1_ready}} \
   {left {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}} \
-  {left {rst_n clk}} \
+  {left {rst_n}} \
   {left {scan_en scan_in* scan_out*}} \
   {top {sens_clk sens_rst_n}}
 
@@ -117,7 +124,10 @@ export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/post_route.tcl
 # 15 ps with the 7 ps that the bank views hide from flat timing.
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 22
-export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# On the routed layout of the 833 ps flow (run g02) sign-off read the port
+# inputs' hold up to 11 ps below the flow's own extraction, so the routed
+# repair pads them to 16 ps.
+export ROUTED_HOLD_MARGIN = 16
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Final report, with the drop of both supplies

@@ -31,25 +31,31 @@ proc on_track {value} {
 # South edge, west to east
 # The pitch is a whole number of tracks, and the row is centred on the die.
 set corner 5.0
-set south [dict get $edges bottom]
+# clk gets four empty pitches either side, so no other pin runs next to
+# the clock's entry.
+proc clear_clock {names} {
+  set spaced {}
+  foreach name $names {
+    if {$name eq "clk"} {
+      lappend spaced {} {} {} {} clk {} {} {} {}
+    } else {
+      lappend spaced $name
+    }
+  }
+  return $spaced
+}
+set south [clear_clock [dict get $edges bottom]]
 set pitch [expr {$track * floor(($die_ux - 2 * $corner) / [llength $south] / $track)}]
 set x [on_track [expr {($die_ux - $pitch * ([llength $south] - 1)) / 2.0}]]
 foreach name $south {
-  place_pin -pin_name $name -layer M5 -location [list $x 0.12] -pin_size {0.024 0.240}
+  if {$name ne ""} {
+    place_pin -pin_name $name -layer M5 -location [list $x 0.12] -pin_size {0.024 0.240}
+  }
   set x [expr {$x + $pitch}]
 }
 
 # West edge, south to north, beside the strip
-# clk gets four empty pitches either side, so no other pin runs next to
-# the clock's entry.
-set west {}
-foreach name [dict get $edges left] {
-  if {$name eq "clk"} {
-    lappend west {} {} {} {} clk {} {} {} {}
-  } else {
-    lappend west $name
-  }
-}
+set west [clear_clock [dict get $edges left]]
 set lowest_bank [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   ord::dbu_to_microns [[$inst getBBox] yMin]
