@@ -16,17 +16,19 @@ SCAN_BANK_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv
 SCAN_TOP_MODELS := $(SCAN_BANK_MODELS) models/pvt_sensor.sv
 SCAN_TB_FILES := tb/scan_shift_bank.sv tb/scan_shift_top.sv tb/scan_shift_tb.sv
 
-# The kit has models of its RVT cells only. The netlists also hold LVT
-# cells, which behave alike, so their models are the RVT files renamed.
+# The kit has models of its RVT cells only. The netlists also hold LVT and
+# SLVT cells, which behave alike, so their models are the RVT files renamed.
 SCAN_KIT_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SCAN_LVT_CELLS := $(addprefix $(SCAN_SHIFT_DIR)/cells/,$(subst _RVT_,_LVT_,$(notdir $(SCAN_KIT_CELLS))))
-SCAN_CELLS := $(SCAN_KIT_CELLS) $(SCAN_LVT_CELLS)
+SCAN_SLVT_CELLS := $(addprefix $(SCAN_SHIFT_DIR)/cells/,$(subst _RVT_,_SLVT_,$(notdir $(SCAN_KIT_CELLS))))
+SCAN_CELLS := $(SCAN_KIT_CELLS) $(SCAN_LVT_CELLS) $(SCAN_SLVT_CELLS)
 
 $(SCAN_SHIFT_DIR)/cells/cells.f: $(SCAN_KIT_CELLS)
 	@test -n "$(SCAN_KIT_CELLS)" || { echo "scan shift: no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
 	@mkdir -p $(@D)
 	@for model in $(SCAN_KIT_CELLS); do \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/$$(basename $${model/_RVT_/_LVT_}) || exit 1; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(@D)/$$(basename $${model/_RVT_/_SLVT_}) || exit 1; \
 	done
 	@printf -- '-v %s\n' $(SCAN_CELLS) > $@
 
