@@ -209,7 +209,7 @@ set all_mean [lindex [spread [concat {*}[dict values $groups]]] 3]
 # on outputs, and 30 ps of hold on inputs
 if {$mode eq "func"} {
     set grades {
-        1000 {input 800 valid 700 output 700}
+        1000 {input 800 valid 400 output 700}
         833  {input 650 valid 400 output 583}
     }
     set grade [format %.0f $period]

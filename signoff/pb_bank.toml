@@ -21,7 +21,7 @@ sdc = ["flow/pb_bank/pb_bank_shift.sdc"]
 [[timing.port]]
 name = ["bw_valid"]
 modes = ["func"]
-input_ns = [0.030, 0.700]
+input_ns = [0.030, 0.400]
 
 [[timing.port]]
 name = ["*"]

@@ -54,3 +54,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The workload runs clk at the grade's period, so that power and the drop
+# count the activity of 1.2 GHz.
+[power]
+workload = "test=workload +period_ns=0.833"

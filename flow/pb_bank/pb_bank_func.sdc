@@ -40,7 +40,7 @@ set_load 4.0 [all_outputs]
 # flow_port_margin (a share of the period) to both, so that the placer
 # keeps the port registers beside their pins.
 set budgets {
-  1000 {input 800 valid 700 output 700}
+  1000 {input 800 valid 400 output 700}
   833  {input 650 valid 400 output 583}
 }
 if {![dict exists $budgets $period]} {
@@ -59,6 +59,6 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # The write valid enables the input register's clock gate, which the tree
 # clocks well ahead of the registers' mean arrival. The top drives it from
-# the tap register beside the bank, so it takes a smaller part of the cycle
-# (at 833 ps, 400 ps, which leaves the gate its setup at the early clock).
+# the tap register beside the bank, so it takes 400 ps at either grade,
+# which leaves the gate its setup at the early clock.
 set_input_delay {*}$outside -max [expr {[dict get $budget valid] + $margin}] [get_ports bw_valid]

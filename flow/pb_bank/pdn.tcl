@@ -33,6 +33,18 @@ define_pdn_grid -name bank -voltage_domains CORE -pins M6
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M5 -width $strap_width -spacing $strap_spacing -pitch $pitch -offset $offset
+
+# A corridor's rows end at the SRAMs on both sides, so their rails are fed
+# from the middle pair only, and the clock buffers on those row ends drew
+# VSS 0.55% down at 1.0 GHz, over the bank's 0.5%. Each corridor gets a
+# pair near either edge too. Straps at half the pitch everywhere overflowed
+# M5 in global routing.
+set edge_reach [expr {$::env(SRAM_CORRIDOR) / 2.0 - 0.45}]
+foreach side {-1 1} {
+    set edge_offset [expr {fmod([lindex $corridors 0] + $side * $edge_reach - $pair_middle - $core_left, $corridor_step)}]
+    add_pdn_stripe -grid bank -layer M5 -width $strap_width -spacing $strap_spacing -pitch $corridor_step \
+        -offset [expr {round($edge_offset * 1000) / 1000.0}]
+}
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
