@@ -314,8 +314,8 @@ HANDOFF_SOURCES := build/pb_top/results/6_final.gds build/pb_top/results/6_final
   build/pb_top/results/6_final.v build/pb_bank/results/6_final.v build/pb_top/abstract/pb_top.lef \
   $(foreach c,slow typ fast,build/pb_bank/abstract/pb_bank_$(c).lib) \
   $(foreach l,pb_top pb_bank,$(foreach c,SS TT FF,build/signoff/$(l)/parasitics/$(c).spef)) \
-  build/signoff/pb_top/report.json flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc \
-  views/pvt_sensor/pvt_sensor.lef $(foreach c,slow typ fast,views/pvt_sensor/pvt_sensor_$(c).lib) models/pvt_sensor.sv
+  build/signoff/pb_top/report.json build/signoff/pb_top_1200/report.json \
+  flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc views/pvt_sensor/pvt_sensor.lef $(foreach c,slow typ fast,views/pvt_sensor/pvt_sensor_$(c).lib) models/pvt_sensor.sv
 HANDOFF_VIEWS := scripts/handoff/views.py
 HANDOFF_RUN = commit $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
 HANDOFF_SESSIONS ?= 3
@@ -346,6 +346,8 @@ handoff: $(SCAN_SHIFT_DIR)/cells/cells.f
 	$(PYTHON) $(HANDOFF_VIEWS) pins build/pb_top/results/6_final.def $(HANDOFF)/pins.csv
 	$(PYTHON) $(HANDOFF_VIEWS) budgets $(HANDOFF)/budgets.rst build/signoff/pb_top/report.json \
 	  signoff/pb_bank.toml flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc
+	$(PYTHON) $(HANDOFF_VIEWS) budgets $(HANDOFF)/budgets_1200.rst build/signoff/pb_top_1200/report.json \
+	  signoff/pb_bank_1200.toml flow/pb_top/pb_top_func.sdc flow/pb_top/pb_top_shift.sdc
 	$(PYTHON) scripts/scan_chains.py --top pb_top --netlist $(HANDOFF)/netlist/pb_top.v --netlist $(HANDOFF)/netlist/pb_bank.v \
 	  $(addprefix --cells ,$(SCAN_CELLS) $(SCAN_TOP_MODELS)) --describe $(HANDOFF)/scan > $(HANDOFF_WORK)/scan_trace.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/scan_trace.log; exit 1; }
@@ -354,13 +356,18 @@ handoff: $(SCAN_SHIFT_DIR)/cells/cells.f
 
 # Each mode's SDC at each corner, as it applies to the routed top: the port
 # budgets refer to the register clock pin that the mean arrival gives there.
+# func_1200 is the functional mode of the 1.2 GHz grade, clk at 833 ps; the
+# shift mode serves both grades.
+HANDOFF_MODES := func shift func_1200
+
 handoff-sdc:
 	@mkdir -p $(HANDOFF_WORK)
-	@for mode in func shift; do for pair in $(HANDOFF_CORNERS); do echo "$$mode $${pair%:*} $${pair#*:}"; done; done \
+	@for mode in $(HANDOFF_MODES); do for pair in $(HANDOFF_CORNERS); do echo "$$mode $${pair%:*} $${pair#*:}"; done; done \
 	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'mode=$$0 corner=$$1 view=$$2; \
 	  case $$view in slow) libs="$(call handoff_libs,SS)";; typ) libs="$(call handoff_libs,TT)";; fast) libs="$(call handoff_libs,FF)";; esac; \
+	  case $$mode in *_1200) export CLK_PERIOD_PS=833;; esac; \
 	  HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_LIBS="$$libs" HANDOFF_DEF=build/pb_top/results/6_final.def \
-	  HANDOFF_SPEF=build/signoff/pb_top/parasitics/$$corner.spef HANDOFF_MODE_SDC=flow/pb_top/pb_top_$$mode.sdc \
+	  HANDOFF_SPEF=build/signoff/pb_top/parasitics/$$corner.spef HANDOFF_MODE_SDC=flow/pb_top/pb_top_$${mode%_1200}.sdc \
 	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_RUN="$(HANDOFF_RUN)" \
 	  HANDOFF_OUT=$(HANDOFF)/sdc/pb_top_$${mode}_$$corner.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/handoff/write_sdc.tcl \
@@ -387,7 +394,7 @@ SDC_TOLERANCE_PS := 0.5
 
 check-handoff-sdc:
 	@mkdir -p $(HANDOFF_WORK)
-	@for mode in func shift; do for pair in $(HANDOFF_CORNERS); do echo "$$mode $${pair%:*} $${pair#*:}"; done; done \
+	@for mode in $(HANDOFF_MODES); do for pair in $(HANDOFF_CORNERS); do echo "$$mode $${pair%:*} $${pair#*:}"; done; done \
 	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'mode=$$0 corner=$$1 view=$$2; \
 	  case $$view in slow) kit="$(call handoff_kit,SS)";; typ) kit="$(call handoff_kit,TT)";; fast) kit="$(call handoff_kit,FF)";; esac; \
 	  CHECK_LIBS="$$kit $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF)/sensor/pvt_sensor_$$view.lib" \
@@ -396,6 +403,7 @@ check-handoff-sdc:
 	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/check_sdc.tcl > $(HANDOFF_WORK)/slack_$${mode}_$$corner.log 2>&1 \
 	  || { grep -v 1212 $(HANDOFF_WORK)/slack_$${mode}_$$corner.log | tail -20; exit 1; }'
 	$(PYTHON) $(HANDOFF_VIEWS) slacks build/signoff/pb_top/report.json $(HANDOFF_WORK) $(SDC_TOLERANCE_PS)
+	$(PYTHON) $(HANDOFF_VIEWS) slacks build/signoff/pb_top_1200/report.json $(HANDOFF_WORK) $(SDC_TOLERANCE_PS) _1200
 
 # The models' arcs at every port that has them, setup, hold, clock to output
 # and the clock-tree arcs, against the routed top timed at SS, TT and FF

@@ -7,6 +7,7 @@ from collections import Counter
 
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)|^PHY_EDGE")
 MACRO = re.compile(r"^(fakeram|pb_bank$|pvt_sensor$)")
+SLVT_SUFFIX = "_ASAP7_75t_SL"
 
 # Name prefixes of the cells that layout adds
 ADDED = [
@@ -103,26 +104,31 @@ def main():
 
     synth_logic = {n: m for n, m in synthesized.items() if not MACRO.match(m)}
     counts = Counter()
+    slvt = Counter()
     unknown = []
     for name, master in routed.items():
         if PHYSICAL.match(master):
             counts["fill, taps and end caps"] += 1
-        elif MACRO.match(master):
+            continue
+        if MACRO.match(master):
             counts["macros"] += 1
-        elif name in synth_logic:
+            continue
+        if name in synth_logic:
             before = synth_logic[name]
             if before == master:
-                counts["synthesized, unchanged"] += 1
+                kind = "synthesized, unchanged"
             elif master.startswith("SDF") and before.startswith("DFF"):
-                counts["synthesized, swapped to scan flops"] += 1
+                kind = "synthesized, swapped to scan flops"
             else:
-                counts["synthesized, resized"] += 1
+                kind = "synthesized, resized"
         else:
             kind = kind_of(name, master)
             if kind is None:
                 unknown.append((name, master))
-            else:
-                counts[kind] += 1
+                continue
+        counts[kind] += 1
+        if master.endswith(SLVT_SUFFIX):
+            slvt[kind] += 1
     removed = sum(1 for name in synth_logic if name not in routed)
 
     if unknown:
@@ -139,6 +145,9 @@ def main():
     for kind in order:
         print(f"{kind} {counts[kind]}")
     print(f"routed logic cells {logic}")
+    for kind in order:
+        print(f"SLVT among {kind} {slvt[kind]}")
+    print(f"SLVT among routed logic cells {sum(slvt.values())}")
     print(f"macros {counts['macros']}")
     print(f"fill, taps and end caps {counts['fill, taps and end caps']}")
     check = len(synth_logic) - removed + sum(counts[k] for k in order[3:])

@@ -203,7 +203,8 @@ def sdc_budgets(path):
 def write_budgets(out_path, top_report, bank_toml, sdc_paths):
     report = json.load(open(top_report))
     figures = report["figures"]
-    lines = ["pb_top port budgets", "===================", "",
+    title = "pb_top port budgets, 1.2 GHz grade" if "_1200" in bank_toml else "pb_top port budgets"
+    lines = [title, "=" * len(title), "",
              "Written by make handoff from the top's mode constraints and the sign-off",
              f"report of the routed top (sign-off {report['version']}). Times in ps.", ""]
     for mode, path in sdc_paths:
@@ -245,12 +246,16 @@ def write_budgets(out_path, top_report, bank_toml, sdc_paths):
 
 
 # Hand-off SDCs against sign-off
-def slacks(report_path, folder, tolerance):
+def slacks(report_path, folder, tolerance, grade=""):
+    """Each mode's SDC of one grade against its sign-off report. The 1.2 GHz
+    grade (suffix _1200) has a functional SDC of its own, and its shift mode
+    is the other grade's."""
     figures = json.load(open(report_path))["figures"]
     failures = 0
-    for mode in ("func", "shift"):
+    for mode in ("func",) if grade else ("func", "shift"):
         for corner in ("SS", "TT", "FF"):
-            path = f"{folder}/slack_{mode}_{corner}.txt"
+            name = f"{mode}{grade}_{corner}"
+            path = f"{folder}/slack_{name}.txt"
             try:
                 lines = [line.split() for line in open(path) if line.strip()]
             except OSError:
@@ -268,7 +273,7 @@ def slacks(report_path, folder, tolerance):
                 value, endpoint = measured[side]
                 ok = abs(value - signed_off) <= tolerance
                 failures += 0 if ok else 1
-                print(f"{'PASS' if ok else 'FAIL'}  sdc/pb_top_{mode}_{corner}.sdc {side}: {value:.2f} ps at {endpoint}, "
+                print(f"{'PASS' if ok else 'FAIL'}  sdc/pb_top_{name}.sdc {side}: {value:.2f} ps at {endpoint}, "
                       f"sign-off {signed_off:.2f} ps, difference {value - signed_off:+.2f} (tolerance {tolerance:g})")
     print(f"check-handoff sdc: {'FAIL' if failures else 'PASS'} ({failures} failed)")
     return 1 if failures else 0
@@ -631,8 +636,8 @@ def main():
     elif command == "arcs" and len(arguments) == 6:
         model, bank, timing, load, corner, pending = arguments
         sys.exit(arcs(model, bank, timing, float(load), corner, pending))
-    elif command == "slacks" and len(arguments) == 3:
-        sys.exit(slacks(arguments[0], arguments[1], float(arguments[2])))
+    elif command == "slacks" and len(arguments) in (3, 4):
+        sys.exit(slacks(arguments[0], arguments[1], float(arguments[2]), *arguments[3:]))
     elif command == "ports" and len(arguments) == 1:
         model_ports(arguments[0])
     elif command == "arcs-sdc" and len(arguments) == 2:
