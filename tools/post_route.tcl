@@ -3,6 +3,7 @@
 # The route stage loads the design without the flow's cell list, so it is
 # set again before any cell is added.
 set_dont_use $::env(DONT_USE_CELLS)
+set_opt_config -keep_port_buffers 1
 
 # repair_routed_timing routes and extracts again after each round, and
 # takes back rounds that lose. The route stage drops the flow's margin
