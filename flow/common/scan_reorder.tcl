@@ -20,6 +20,9 @@ proc is_scan_flop {inst} {
 # The scan flop or scan_in port that drives a net, through buffers
 proc scan_driver {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return {}
+        }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [list port [$bterm getName]]
@@ -125,7 +128,11 @@ set flops 0
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
     incr flops
-    set source [scan_driver [[$inst findITerm SI] getNet]]
+    set scan_input [[$inst findITerm SI] getNet]
+    if {$scan_input eq "NULL"} {
+        utl::error FLW 960 "scan input of [$inst getName] is not connected"
+    }
+    set source [scan_driver $scan_input]
     if {![llength $source]} {
         utl::error FLW 951 "scan input of [$inst getName] comes from neither a scan flop nor a port"
     }
