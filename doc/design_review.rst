@@ -241,3 +241,160 @@ the constraints and the scan structure that the work made.
      - The reorder keeps the last flop of each chain, checks that every
        chain holds the same flops, and removes buffers left without load.
      - ``make scan-shift``; ``make check-handoff-scan``
+
+The 1.2 GHz grade was read against the budgets before it started (SG1 to
+SG6), and each of its changes to the RTL, the clock or the constraints has a
+row of its own (GR1 to GR7). Each RTL change has a path at 833 ps as its
+reason, from run record g01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG1
+     - The plan sent only the beat's data through strip registers. The slot
+       meta bytes and length depend on the parity check of the whole beat
+       (a lane's stored parity is inverted on an ingress error anywhere in
+       the beat), so they kept the 1.1 path: up to 745 ps in the top and
+       about 110 ps in the bank, about 885 ps with uncertainty against
+       833 ps.
+     - serious
+     - The data, each lane's parity and parity mismatch and the framing bits
+       pass two strip registers per port in cycle 1, and the meta bytes and
+       length are built beside each strip register in cycle 2 (GR1). The
+       port's parity check and counter keep cycle 1.
+     - setup at 833 ps on ``bw_meta``, ``bw_len`` into every bank
+       (``make flat-timing``, session ``func833-SS``); the ingress parity
+       counter in cycle 3 (``registers``); ``make scan-shift`` with chain
+       lengths
+   * - SG2
+     - ``hd_ready`` (500 ps budget): a port path pays 5% derates on the whole
+       top tree, about 57 ps at SS on 567.6 ps, and at 833 ps its window
+       shrinks by 167 ps. In 1.0.1 its setup and hold slacks added up to a
+       few ps at 1.0 GHz.
+     - serious
+     - The top's tree is measured first, and ``clk`` enters at the south
+       edge between the ``rd0_`` and ``wr1_`` groups (GR2). The window of
+       every port group is given on the new layout before any RTL change to
+       a port path; ``hd_ready`` needed none.
+     - clock latency at SS and FF; setup at SS and hold at FF of
+       ``hd0_ready`` and ``hd1_ready`` at 833 ps; the window table of run
+       record g02
+   * - SG3
+     - The bank's cycle-4 read path (SRAM clock-to-output 218 ps, 240 ps
+       under the 10% SRAM derate, then rotation and parity into the bank
+       output register) had no change, and 1.1 showed nowhere near 167 ps of
+       slack on it.
+     - serious
+     - The first step listed every endpoint under 170 ps at 1.0 GHz (run
+       record g01): 37 of the read path's endpoints failed, the parity bits
+       and the parity error flag. The bank's flow at 833 ps closed them with
+       SLVT cells swapped in by repair on that cone (GR4), so the parity
+       compare stays in the bank and the read data link keeps its width.
+     - setup at 833 ps from the data SRAMs' outputs in the bank's sign-off
+       under ``pb_bank_1200``; ``bad_handles`` and the poisoned beats of
+       ``fill`` and ``random``
+   * - SG4
+     - The write result runs from bank 0 to the handle queue head in
+       cycle 4, about 600 um, with about 250 ps used in the bank, and the
+       handle is due in cycle 5.
+     - minor
+     - A budget for it in the specification (section Bank port budgets),
+       583 ps for the top and 250 ps for the bank at 833 ps; no stage.
+     - ``make flat-timing`` at 833 ps, bank output budgets of ``ba_`` in all
+       eight placements
+   * - SG5
+     - The bank flags to the steering must stay a one-cycle crossing: the
+       locked testbench allows at most six writes to a bank after its flag
+       drops.
+     - minor
+     - Kept one cycle.
+     - the testbench's late-write check
+   * - SG6
+     - The top's ``VDD`` would read about 1.48% against 1.5% at the grade's
+       power, and a 1.2 GHz top configuration pointing at the 1.0 GHz bank
+       report would take the banks' power at the wrong clock.
+     - minor
+     - ``pb_top_1200`` takes the banks' report from ``pb_bank_1200``'s run.
+       The drop is checked at the grade's power on the routed top.
+     - the ir check under ``pb_top_1200``; the configuration
+   * - GR1
+     - At 833 ps on 1.1's layouts the write bus from each port's beat
+       register through ``pb_write_tap`` to ``bw_data`` takes up to 745 ps
+       in the top, to banks 0 and 7 at the ends of the strip, and misses by
+       54.1 ps; the lane meta build in cycle 1 misses by 96.7 ps
+       (``u_ingress1.port_beat`` to ``beat_meta``).
+     - serious
+     - The beat registers give way to two strip registers per port, a west
+       copy for banks 0 to 3 and an east copy for banks 4 to 7, loaded at
+       the end of cycle 1 on the same enable with 528 bits: data, lane
+       parities and mismatches, sop, eop and mty. The lane meta bytes and
+       slot count are built beside each copy in cycle 2. The port keeps its
+       parity check and counter event in cycle 1 and a 2-bit slot count for
+       the handle return. The top gains about 1,020 flops.
+     - every testbench run in both simulators, unchanged; the ports' figures
+       of the ``workload`` run; mutants of the top; equivalence of the
+       netlist; flat timing at 833 ps
+   * - GR2
+     - The top's mean ``clk`` latency at SS was 567.6 ps in 1.1 and 501 ps
+       with the bank's faster tree, most of it the bank pins' arrival from
+       a pin at the west end of a 707 um strip plus the bank's own insertion
+       delay, since the tree balances the top's registers to the banks'.
+     - serious
+     - ``clk`` moves to the south edge between the ``rd0_`` and ``wr1_``
+       groups, near the middle of the strip, which keeps the neighbours'
+       order. The interface, the integration notes and the hand-off follow.
+       The target of 350 ps is not met; what limits it is in run record g02.
+     - clock latency at SS and FF of both levels; the hand-off's pin list
+       and LEF check
+   * - GR3
+     - At 833 ps the bank's inputs can no longer give the top 80% of the
+       cycle, and ``bw_valid`` enables a clock gate that the tree clocks
+       about 150 ps ahead of the registers.
+     - serious
+     - The bank's budgets at 833 ps give the top 650 ps on inputs, 400 ps on
+       ``bw_valid`` (driven from the tap register beside the bank) and
+       583 ps on outputs. At 1.0 GHz ``bw_valid`` takes the same 400 ps
+       (700 ps before), and the other budgets stay.
+     - ``make flat-timing`` at 833 ps in all eight placements; the bank's
+       sign-off under ``pb_bank_1200``
+   * - GR4
+     - Synthesis with SLVT cells puts them wherever the mapper sees a gain,
+       not only on paths that a report shows short of time.
+     - minor
+     - Synthesis maps to RVT and LVT only, and the layout's repair swaps SLVT
+       cells in on the paths that miss at 833 ps. Both levels stay under the
+       specification's 28%, and the share is counted by kind of cell.
+     - ``make check-targets`` (SLVT share) at each level and flat
+   * - GR5
+     - On the first routed top at 833 ps, sign-off read the port inputs'
+       hold up to 11 ps below the flow's own extraction (``reg_req`` at
+       -9.3 ps at FF).
+     - serious
+     - The top's routed repair pads hold to 16 ps.
+     - hold at FF of every port group in the top's sign-off
+   * - GR6
+     - The bank's first full sign-off at 1.0 GHz read 0.55% of drop on
+       ``VSS`` against 0.5%, at clock buffers on row ends beside the SRAMs,
+       whose rails are fed from one side only; the grade's power is about a
+       fifth higher.
+     - serious
+     - Each SRAM corridor gets an M5 strap pair near either edge besides
+       the one in its middle. Straps at half the pitch everywhere overflowed
+       M5 in global routing.
+     - the ir check of ``pb_bank`` and ``pb_bank_1200``
+   * - GR7
+     - The top's first whole sign-off at 1.2 GHz read 1.72% of drop on
+       ``VDD`` and 1.61% on ``VSS`` against 1.5%, at the port buffers and
+       hold buffers in the strip's south rows under ``wr0_``, and 8.6 mV
+       at the bank pins already at 1.0 GHz.
+     - serious
+     - The top's M5 straps go from 10.8 to 5.4 um apart, which halves the
+       rails' run to a strap in the strip (M5 carried 15% of its tracks in
+       signals), and the M7 straps over the banks from 5.4 to 2.7 um.
+     - the ir check of ``pb_top`` and ``pb_top_1200``

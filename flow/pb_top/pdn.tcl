@@ -43,7 +43,11 @@ set m6_offset [expr {round($m6_offset * 1000) / 1000.0}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3 -nets {VDD VSS}
+# M5 pairs stand 5.4 um apart, half the pitch of the straps above. The
+# port and hold buffers in the strip's south rows drew 1.72% of drop at
+# 1.2 GHz with 10.8 um, most of it along the rails to the next pair, and
+# signals take only about 15% of the strip's M5 tracks.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
@@ -58,13 +62,15 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Banks, whose own grid ends in M6 straps
-# Over the banks the M7 straps are twice as dense as the core's, so that a
-# bank's current runs at most 2.7 um along its M6 straps to a via. With the
-# core's pitch the bank straps took about half of the top's drop (1.505%
-# at bank 0). A macro grid replaces the core's M7 over its bank, and the
-# banks stand on other phases of the pitch, so each bank has a grid of its
-# own, in line with the core's straps.
-set m7_pitch 5.4
+# Over the banks the M7 straps are four times as dense as the core's, so
+# that a bank's current runs at most 1.35 um along its M6 straps to a via.
+# With the core's pitch the bank straps took about half of the top's drop
+# (1.505% at bank 0), and at twice the density the bank pins still read
+# 8.6 mV at 1.0 GHz, too much for the 1.2 GHz grade's fifth more power. A
+# macro grid replaces the core's M7 over its bank, and the banks stand on
+# other phases of the pitch, so each bank has a grid of its own, in line
+# with the core's straps.
+set m7_pitch 2.7
 set m7_offset 1.0
 set banks 0
 foreach inst [$block getInsts] {
