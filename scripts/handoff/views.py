@@ -8,7 +8,9 @@ import sys
 import tomllib
 
 DBU = 1000.0
-SOUTH_ORDER = ["wr0_", "rd0_", "wr1_", "rd1_", "hd0_", "hd1_", "rq0_", "rq1_"]
+# The neighbours' groups west to east, with clk between rd0_ and wr1_ since
+# release 1.2
+SOUTH_ORDER = ["wr0_", "rd0_", "clk", "wr1_", "rd1_", "hd0_", "hd1_", "rq0_", "rq1_"]
 GRID_LAYERS = ("M8", "M9")
 
 
@@ -604,7 +606,7 @@ def check(def_path, lef_path, pins_path):
          f"south pins west to east in the neighbour's order: {len(west_to_east)} pins"
          + ("" if first is None else f", first difference at {first}: {west_to_east[first]} where {expected[first]} belongs"))
     bad_groups = [n for n in west_to_east if not n.startswith(tuple(SOUTH_ORDER))]
-    item(not bad_groups, f"every south pin belongs to a neighbour's group: {len(bad_groups)} do not")
+    item(not bad_groups, f"every south pin belongs to a neighbour's group or is clk: {len(bad_groups)} do not")
 
     with open(pins_path) as table:
         rows = list(csv.DictReader(table))
