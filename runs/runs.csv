@@ -59,3 +59,24 @@ s08,pb_bank,signoff,sign-off --release (all modes and corners),0.028,0.000,0.005
 s08,pb_top,signoff,sign-off --release (all modes and corners),0.070,0.000,0.002,,0,7280,56555,s09_release.rst
 s09,pb_bank,signoff,sign-off --release (all modes and corners),0.028,0.000,0.005,,0,2977,18352,s09_release.rst
 s09,pb_top,signoff,sign-off --release (all modes and corners),0.070,0.000,0.002,,0,7280,56555,s09_release.rst
+g01,pb_bank,signoff (1.1 layout),sign-off slack at 833 ps,-0.107,,0.005,,,,,g01_cycle_at_833.rst
+g01,pb_top,signoff (1.1 layout),sign-off slack at 833 ps,-0.097,,0.002,,,,,g01_cycle_at_833.rst
+b1,pb_bank,grt,flow constraints at 833 ps (1.0 GHz shares),-0.066,-9.385,0.002,,,,,g02_closure_at_833.rst
+b2,pb_bank,grt,flow constraints at 833 ps,-0.051,-2.778,0.001,,,,,g02_closure_at_833.rst
+b3,pb_bank,routed,sign-off slack at 833 ps,0.020,0.000,0.002,,,,17891,g02_closure_at_833.rst
+b4,pb_bank,routed,sign-off slack at 833 ps,0.017,0.000,0.007,,,,19430,g02_closure_at_833.rst
+b5,pb_bank,grt failed,flow constraints at 833 ps,,,,congestion stop,,,,g02_closure_at_833.rst
+b6,pb_bank,routed,sign-off power and drop at 833 ps,,,,,,,19315,g02_closure_at_833.rst
+b7,pb_bank,grt failed,flow constraints at 833 ps,,,,congestion stop,,,,g02_closure_at_833.rst
+b8,pb_bank,routed,sign-off slack at 1.0 GHz,0.030,0.000,0.005,,,,18199,g02_closure_at_833.rst
+t1,pb_top,grt,flow constraints at 833 ps (1.1 bank views),-0.210,-104.145,0.002,,,,,g02_closure_at_833.rst
+t2,pb_top,grt,flow constraints at 833 ps,-0.148,-26.586,0.002,,,,,g02_closure_at_833.rst
+t3,pb_top,routed,sign-off slack at 833 ps,0.014,0.000,-0.009,,,,57926,g02_closure_at_833.rst
+m1,pb_top,routed,sign-off slack at 833 ps,0.012,0.000,0.002,,,,57106,g02_closure_at_833.rst
+m2,pb_top,routed,sign-off slack at 833 ps,0.015,0.000,0.001,,,,57696,g02_closure_at_833.rst
+m3,pb_top,routed,sign-off slack at 833 ps,0.027,0.000,0.006,,,,57782,g02_closure_at_833.rst
+m4,pb_top,routed,sign-off power and drop at 833 ps,,,,,,,58544,g02_closure_at_833.rst
+g03,pb_bank,signoff,sign-off --record (all modes and corners),0.030,0.000,0.005,,0,3013,18199,g02_closure_at_833.rst
+g03,pb_bank_1200,signoff,sign-off --record at 833 ps,0.013,0.000,0.005,,0,3013,18199,g02_closure_at_833.rst
+g03,pb_top,signoff,sign-off --record (all modes and corners),0.189,0.000,0.004,,0,7578,58544,g02_closure_at_833.rst
+g03,pb_top_1200,signoff,sign-off --record at 833 ps,0.022,0.000,0.004,,0,7578,58544,g02_closure_at_833.rst
