@@ -279,12 +279,13 @@ reason, from run record g01.
        few ps at 1.0 GHz.
      - serious
      - The top's tree is measured first, and ``clk`` enters at the south
-       edge between the ``rd0_`` and ``wr1_`` groups (GR2). The window of
-       every port group is given on the new layout before any RTL change to
-       a port path; ``hd_ready`` needed none.
+       edge between the ``rd0_`` and ``wr1_`` groups (GR2). The windows of
+       the port groups were measured on the layouts of 1.1 (run record g01);
+       the new layouts pass setup at 833 ps and hold at FF on every port, so
+       no port path needed an RTL change, ``hd_ready`` included.
      - clock latency at SS and FF; setup at SS and hold at FF of
-       ``hd0_ready`` and ``hd1_ready`` at 833 ps; the window table of run
-       record g02
+       ``hd0_ready`` and ``hd1_ready`` at 833 ps in the top's sign-off; the
+       window table of run record g01 on the layouts of 1.1
    * - SG3
      - The bank's cycle-4 read path (SRAM clock-to-output 218 ps, 240 ps
        under the 10% SRAM derate, then rotation and parity into the bank

@@ -3,17 +3,18 @@ Firecrest-PB integration notes
 
 ``pb_top`` goes into the chip as a hard macro of 706.968 by 361.53 um in
 ASAP7. It contains the eight routed bank partitions with their 72 SRAMs and
-the thermal and supply sensor, and it runs on the 1.0 GHz ``clk`` and the
-sensor's 50 MHz ``sens_clk``. The chip places it, feeds three supplies
+the thermal and supply sensor, and it runs on ``clk`` at 1.0 GHz or, in the
+faster grade of the same layout, 1.2 GHz, and on the sensor's 50 MHz
+``sens_clk``. The chip places it, feeds three supplies
 through its bumps, routes to pins on three edges and times it with the
 Liberty models or flat with the netlists and parasitics of the hand-off.
 
-Every figure below names its run. Release 1.1 changed the layouts of both
-levels to recover their hold buffers (run record h01). h8 is the run of
-``make record`` on them, with sign-off, every project check and the
-hand-off, and s08, a run of ``make signoff`` from a clean checkout, is the
-release run. Figures of release 1.0.1 come from s03 to s07, the sign-off
-runs of the bank layout r15 and the top layout t20 and its rebuild s04.
+Every figure below names its run. Release 1.2 lays out both levels again
+for the 1.2 GHz grade (833 ps), which the same layouts also sign off at
+1.0 GHz (run records g01 and g02). g03 is the run of ``make record`` on
+them, with sign-off of both grades, every project check and the hand-off.
+The release run of 1.2, ``make signoff`` from a clean checkout, has not been
+made yet. Figures of release 1.1 come from h8 and s09.
 
 Outline and placement
 ---------------------
@@ -44,8 +45,8 @@ Pins
 ----
 
 There are 2,512 signal pins, each 0.024 by 0.24 um at the die edge.
-Positions are pin centres in the block's own coordinates, from the abstract
-of s04.
+Positions are pin centres in the block's own coordinates, from the routed
+top of release 1.2 (the layout of ``make record`` before the release run).
 
 .. list-table::
    :header-rows: 1
@@ -57,17 +58,17 @@ of s04.
      - Span (um)
    * - south
      - M5
-     - 2,350 at 0.288 um pitch
-     - ``wr0_``, ``rd0_``, ``wr1_``, ``rd1_``, ``hd0_``, ``hd1_``, ``rq0_``,
-       ``rq1_`` from west to east, each bus with bit 0 westmost and then its
-       valid and ready
-     - x 15.228 to 691.740
+     - 2,351 at 0.288 um pitch
+     - ``wr0_``, ``rd0_``, ``clk``, ``wr1_``, ``rd1_``, ``hd0_``, ``hd1_``,
+       ``rq0_``, ``rq1_`` from west to east, each bus with bit 0 westmost and
+       then its valid and ready
+     - x 13.932 to 693.036
    * - west
      - M4
-     - 160 at 0.48 um pitch
-     - from south to north: register port, ``rst_n``, ``clk``, ``scan_en``,
+     - 159 at 0.48 um pitch
+     - from south to north: register port, ``rst_n``, ``scan_en``,
        ``scan_in[0:40]``, ``scan_out[0:40]``
-     - y 6.060 to 86.220
+     - y 6.060 to 81.900
    * - north
      - M5
      - 2
@@ -83,39 +84,46 @@ of s04.
      - East end (um)
    * - ``wr0_data[0:551]``, ``wr0_valid``, ``wr0_ready``
      - 554
-     - 15.228
-     - 174.492
+     - 13.932
+     - 173.196
    * - ``rd0_data[0:551]``, ``rd0_valid``
      - 553
-     - 174.780
-     - 333.756
+     - 173.484
+     - 332.460
+   * - ``clk``
+     - 1
+     - 333.900
+     - 333.900
    * - ``wr1_data[0:551]``, ``wr1_valid``, ``wr1_ready``
      - 554
-     - 334.044
-     - 493.308
+     - 335.340
+     - 494.604
    * - ``rd1_data[0:551]``, ``rd1_valid``
      - 553
-     - 493.596
-     - 652.572
+     - 494.892
+     - 653.868
    * - ``hd0_handle[0:31]``, ``hd0_valid``, ``hd0_ready``
      - 34
-     - 652.860
-     - 662.364
+     - 654.156
+     - 663.660
    * - ``hd1_handle[0:31]``, ``hd1_valid``, ``hd1_ready``
      - 34
-     - 662.652
-     - 672.156
+     - 663.948
+     - 673.452
    * - ``rq0_handle[0:31]``, ``rq0_valid``, ``rq0_ready``
      - 34
-     - 672.444
-     - 681.948
+     - 673.740
+     - 683.244
    * - ``rq1_handle[0:31]``, ``rq1_valid``, ``rq1_ready``
      - 34
-     - 682.236
-     - 691.740
+     - 683.532
+     - 693.036
 
-On the west edge ``clk`` stands at y = 44.46 um with four empty pitches on
-either side, ``rst_n`` at 42.06 um and ``scan_en`` at 46.86 um. The two
+``clk`` stands on the south edge between the ``rd0_`` and ``wr1_`` groups,
+with four empty pitches on either side. It stood on the west edge until
+release 1.1; from the middle of the strip the block's tree is 64 ps shorter
+at SS. On the west edge ``rst_n`` stands at y = 42.06 um and ``scan_en`` at
+42.54 um. The two
 north pins stand in the strips of the sensor column beside the keep-out,
 because the keep-out reaches the north edge. The chip must therefore bring
 ``sens_clk`` and ``sens_rst_n`` round the block to its north edge.
@@ -169,43 +177,53 @@ Power). The drops add, so a bank cell sees at most 1.61% of the 2% on ``VDD``.
    * - Level
      - Rail
      - Share
-     - Static drop
-     - Run
+     - Static drop at 1.0 GHz
+     - Static drop at 1.2 GHz
    * - bank
      - ``VDD``, ``VSS``
      - 0.5%
-     - 0.38%, 0.36%
-     - h8
+     - 0.24%, 0.26%
+     - 0.29%, 0.31%
    * - top
      - ``VDD``
      - 1.5%
-     - 1.23% (8.6 mV)
-     - h8
+     - 1.00% (7.0 mV)
+     - 1.19% (8.3 mV)
    * - top
      - ``VSS``
      - 1.5%
-     - 1.03%
-     - h8
+     - 0.81%
+     - 0.97%
    * - top
      - ``VDD_SENSOR``
      - 1.5%
      - 0.08%
-     - h8
+     - 0.08%
+
+The figures come from g03. In release 1.1 (h8) the top read 1.23% on
+``VDD`` at 1.0 GHz; the strip registers and SLVT cells of 1.2 raised that
+to 1.44% on the grid of 1.1, and 1.72% at 1.2 GHz, before the top's M5
+straps and the M7 straps over the banks were made twice as dense (run
+record g02).
 
 The 2% counts from the bump sites, so the drop in the bumps, the package
 and the chip's supplies comes on top of it.
 
-Sign-off's power check gives 596.5 mW for the whole block on the testbench's
-sustained workload at TT (h8, against 599.7 mW in 1.0.1). The eight banks
-take 536.4 mW of it (67.1 mW each, about half of it the SRAMs' assumed
-34.5 mW), the sensor its assumed 1 mW, and the top's own cells about 59 mW. The activity comes from a simulation without cell delays, so
-glitch power is left out. At 0.7 V the block draws about 0.86 A.
+Sign-off's power check gives 603.3 mW for the whole block on the
+testbench's sustained workload at TT at 1.0 GHz and 721.0 mW at 1.2 GHz
+(g03, against 596.5 mW in 1.1). The eight banks take 538.3 mW of it at
+1.0 GHz (67.3 mW each, about half of it the SRAMs' assumed 34.5 mW) and
+643.4 mW at 1.2 GHz (80.4 mW each), the sensor its assumed 1 mW, and the
+top's own cells the rest. Leakage is 0.23 mW of the top's own cells and
+1.23 mW a bank. The activity comes from a simulation without cell delays,
+so glitch power is left out. At 0.7 V the block draws about 1.03 A at
+1.2 GHz.
 
 Clocks
 ------
 
-``clk`` enters at the west edge beside the strip, and its tree runs along
-the strip to the top's registers and to each bank's clock pin. ``sens_clk``
+``clk`` enters at the middle of the south edge, and its tree runs both ways
+along the strip to the top's registers and to each bank's clock pin. ``sens_clk``
 enters at the north edge and runs down the sensor column. The two clocks are
 asynchronous, and the block's own synchronizers carry the sensor codes
 across (Firecrest-PB specification, section Clocks and modes).
@@ -214,10 +232,9 @@ Insertion delays are counted from the input of the ``BUFx4_ASAP7_75t_R``
 that the SDCs assume at each clock pin to the clock pins of the top's
 registers (the 6,804 ``clk`` flops and 47 ``sens_clk`` flops, without clock
 gates), midway between early and late arrival. The means are sign-off's
-clock figures of h8. The ranges were read with OpenSTA in OpenROAD on the
-routed top of h8 with sign-off's SS and FF parasitics and the functional
-SDC (``make hold-breakdown``), and the means agree with sign-off's. The TT
-ranges were not read. The top's tree is built of LVT buffers since 1.1.
+clock figures of g03, and the same at both grades. The ranges were not read
+again on the layouts of 1.2. The top's tree is built of LVT buffers since
+1.1, and ``clk`` enters at the middle of the south edge since 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -225,35 +242,35 @@ ranges were not read. The top's tree is built of LVT buffers since 1.1.
    * - Clock
      - Corner
      - Mean (ps)
-     - Earliest to latest (ps)
+     - Mean in 1.1 (ps)
    * - ``clk``
      - SS
+     - 442.9
      - 567.6
-     - 558.2 to 581.1
    * - ``clk``
      - TT
+     - 333.2
      - 443.5
-     - not read
    * - ``clk``
      - FF
+     - 272.6
      - 372.0
-     - 363.5 to 383.1
    * - ``sens_clk``
      - SS
+     - 164.3
      - 172.9
-     - 172.6 to 173.2
    * - ``sens_clk``
      - TT
+     - 126.1
      - 134.3
-     - not read
    * - ``sens_clk``
      - FF
+     - 104.5
      - 112.2
-     - 111.7 to 112.7
 
 The banks' flops sit behind their own trees. Flat timing across both levels
-(``make flat-timing``, h8) times them together with the top's registers and
-passes at SS and FF. The hand-off's ``budgets.rst`` gives the insertion
+(``make flat-timing``, g03) times them together with the top's registers and
+passes at SS at both grades and at FF. The hand-off's ``budgets.rst`` gives the insertion
 delays measured on the layout that the hand-off comes from, and its figures
 take precedence wherever the two differ.
 
@@ -267,9 +284,9 @@ mean above.
 
 For example, suppose the chip's tree clocks the packet processor's flops at
 900 ps at SS. It should then reach the driver of the ``clk`` pin at
-900 − 568 = 332 ps. A write beat launched by those flops has its 400 ps
-to reach the pin, and the block keeps the remaining 600 ps less the 30 ps
-setup uncertainty. Flops of the neighbour that are clocked 10 ps later than
+900 − 443 = 457 ps. A write beat launched by those flops has its
+400 ps to reach the pin, and the block keeps the remaining 600 ps at
+1.0 GHz, or 433 ps at 1.2 GHz, less the 30 ps setup uncertainty. Flops of the neighbour that are clocked 10 ps later than
 the block's mean take 10 ps from the 400 ps. Flops clocked 10 ps earlier
 need at least 10 ps of clock-to-output and wire delay to the pin, because
 the block's hold check lets its inputs change right at its mean arrival
@@ -284,9 +301,12 @@ delay is 0 ps on every port. Every input, the clocks included, is driven by
 a ``BUFx4_ASAP7_75t_R``, and every output drives 4.0 fF. A chip that loads
 an output more, or drives an input with a weaker cell or a long wire, must
 time the pin again. Both modes add 30 ps setup and 10 ps hold uncertainty
-and 5% early and late derates on cells and nets. With these budgets the
-top's worst setup slack at SS is +70.3 ps and its worst hold slack at FF
-+1.8 ps (h8), against +20.0 ps and +19.3 ps in 1.0.1.
+and 5% early and late derates on cells and nets. The budgets are the same
+in ps at both grades, since the neighbours' own paths do not scale with the
+clock, so at 1.2 GHz the block keeps 167 ps less of every port path. With
+these budgets the top's worst setup slack at SS is +189.3 ps at
+1.0 GHz and +22.3 ps at 1.2 GHz, and its worst hold slack at FF
++3.9 ps (g03), against +70.3 ps at 1.0 GHz and +1.8 ps in 1.1 (h8).
 
 .. list-table::
    :header-rows: 1
@@ -349,15 +369,18 @@ The project's SDCs take the mean arrival from the sign-off command's helper,
 which refers the port delays to the register nearest the mean arrival once
 the tree is built. The hand-off's SDCs stand alone: ``make handoff`` reads
 each mode on the routed top at each corner with sign-off's parasitics and
-writes it out (``sdc/pb_top_{func,shift}_{SS,TT,FF}.sdc``), so every port
+writes it out (``sdc/pb_top_{func,shift,func_1200}_{SS,TT,FF}.sdc``, the
+last with ``clk`` at 833 ps for the 1.2 GHz grade, whose shift mode is the
+same as the other's), so every port
 delay names its reference pin, and the head of the file says which register
 that is, which commit and layout it comes from, and the units (ps, fF). At
-SS the functional budgets refer to
-``u_ingress0.beat_data[222]$_DFF_P_/CLK`` and at FF to
-``u_regs.counter[217]$_DFF_P_/CLK`` (h8), so each file holds only at its own
-corner. Read with the hand-off's netlist, SPEF and Liberty in OpenSTA, each
-file gives sign-off's worst setup and hold slack of its mode and corner to
-within 0.01 ps (h8, ``check.log``). The hand-off carries the kit's
+SS the functional budgets of ``clk`` refer to
+``u_egress_xbar.g_port[0].out_beat[456]$_DFF_P_/CLK`` and at FF to
+``u_egress_xbar.g_port[0].west_beat[384]$_DFF_P_/CLK`` (g03), so each file
+holds only at its own corner. Read with the hand-off's netlist, SPEF and
+Liberty in OpenSTA, each file gives sign-off's worst setup and hold slack of
+its mode and corner to within 0.01 ps, the files of the 1.2 GHz grade
+against ``pb_top_1200``'s sign-off (g03, ``check.log``). The hand-off carries the kit's
 sequential libraries as sign-off reads them (``lib/kit/``), without the
 clock gates' ``when`` conditions: with the kit's own, a gate whose test
 enable is held high in shift passes no clock edge, the registers behind it
@@ -405,7 +428,7 @@ Scan
 Every register is a scan flop, and every clock gate is the ASAP7 ICG with
 its test enable on ``scan_en``. The 41 chains are numbered as the bits of
 ``scan_in`` and ``scan_out``. The lengths and polarities below were traced
-on the routed netlists by ``make scan-shift`` in h8
+on the routed netlists by ``make scan-shift`` in g03
 (``scripts/scan_chains.py`` traces the chains, and ``tools/scan_shift.mk``
 shifts a pattern through each one in the simulator).
 
@@ -417,7 +440,7 @@ polarity from ``scan_in``) and ``scan/protocol.rst`` (the shift). The tracer
 writes them from the hand-off's netlists. ``make check-handoff`` compares
 them with the chains that ``make scan-shift`` traced and shifted in the same
 run, and with a second trace that walks forward from each ``scan_in``
-(``scripts/handoff/scan_forward.py``): all 41 chains and 35,323 flops agree
+(``scripts/handoff/scan_forward.py``): all 41 chains and 36,347 flops agree
 in order and polarity. The check fails on one flipped polarity or two
 swapped flops. The STIL file holds no procedures, since one shift loop
 cannot pulse the two clocks at their own periods.
@@ -439,11 +462,11 @@ cannot pulse the two clocks at their own periods.
      - non-inverting
    * - 32, 34, 36, 38
      - ``clk``
-     - 850
+     - 978
      - non-inverting
    * - 33, 35, 37, 39
      - ``clk``
-     - 851
+     - 979
      - inverting
    * - 40
      - ``sens_clk``
@@ -475,7 +498,7 @@ The sensor (24 by 30 um) sits at (341.472, 325.45) to (365.472, 355.45) in
 the block. Its keep-out, the sensor and its 5 um halo, is (336.472, 320.45)
 to (370.472, 360.45). It holds no cells, and no signal wires but the
 sensor's own code nets and its clock. ``make check-targets`` confirms this
-on the routed top of h8 (62,405 routed signal nets read, none crossing).
+on the routed top of g03 (64,400 routed signal nets read, none crossing).
 The abstract obstructs the keep-out with the rest of the block, so the chip
 needs only to keep signal wires of its bump layer off it.
 
@@ -501,16 +524,18 @@ and clock-tree arcs carry no derate, and the chip adds its own uncertainty
 and output derates. The clock-tree arcs give the earliest and latest arrival
 at every register of the block, the banks' own trees included: 499.7 to
 582.7 ps for ``clk`` at SS, 391.1 to 462.8 ps at TT and 328.1 to 393.4 ps at
-FF (rising edge, h8).
+FF in 1.1 (rising edge, h8). They were not read again on the layouts of
+1.2, whose means are in the table of section Clocks. The arcs do not depend
+on the period, so the same models serve both grades.
 
 Inside the models each bank is its own view (``lib/pb_bank_*.lib``, the
 views that the top's sign-off read). These were written by the layout tool
 from the bank's routed layout with the layout flow's own extraction, not
 sign-off's, each corner in a session of its own.
 Flat timing with sign-off's parasitics of both levels (``make flat-timing``)
-gave +57.7 ps of setup at SS and +3.0 ps of hold at FF in h8, against
-+70.3 ps and +1.8 ps through the bank views (+19.1 and +17.8 ps against
-+20.0 and +19.3 ps in 1.0.1).
+gave +188.8 ps of setup at SS at 1.0 GHz, +21.8 ps at 833 ps and +5.1 ps of
+hold at FF on the layouts of g03, against +189.3, +22.3 and +3.9 ps through
+the bank views (+57.7 ps of setup and +3.0 ps of hold flat in 1.1, h8).
 
 ``make check-handoff`` holds every arc of the SS, TT and FF models (28,980
 in all at 2,413 ports: setup, hold, clock to output early and late, and the
@@ -521,11 +546,9 @@ set from what the model's storage can change (table values rounded to
 0.01 ps, interpolation of the bank's clock-tree tables between slew points)
 and 1 ps for the model writer's own delay calculation. It was written
 after a first look at the setup and hold arcs of three ports and before the
-whole sample was measured. In h8, 28,951 arcs agree within 2 ps. The
-other 29, all on the pessimistic side, stand in ``signoff/pending``. The
-release run s08 of the same commit routed the top differently in detail
-(the router's result is not repeatable between runs) and found one more,
-``hd1_ready``'s falling hold arc at SS, 2.22 ps over:
+whole sample was measured. On the layouts of release 1.2 (g03), 28,951 of
+28,980 arcs at 2,415 ports agree within 2 ps. The other 29, all on the
+pessimistic side, stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -533,16 +556,20 @@ release run s08 of the same commit routed the top differently in detail
    * - Arcs
      - Model against routed
      - Cause
-   * - ``hd1_ready`` setup, falling input, and in s08 hold, falling input
-     - setup +4.73 ps at SS and +2.71 ps at TT, hold +2.22 ps at SS
+   * - ``hd0_ready`` and ``hd1_ready``, hold
+     - +2.60 to +5.79 ps at SS, TT and FF
      - not traced on this layout; in 1.0.1 the same port's hold arc
        differed by the layout tool's and OpenSTA's delays of one AO32x1 on
        its shortest path (31.4 against 36.5 ps)
-   * - ``scan_out[20]`` to ``scan_out[31]``, late clock to output
-     - +2.1 to +3.6 ps at SS, +2.0 to +2.5 ps at TT (24, 25 and 31)
-     - long repeater chains across the top from banks 5 to 7; in 1.0.1 the
-       layout tool timed such a path 0.9 ps slower and the model writer
-       added the rest, which was not traced further
+   * - ``scan_out[21]`` to ``scan_out[30]`` and ``scan_out[39]``, late
+       clock to output
+     - +2.01 to +3.21 ps at SS, +2.00 to +2.34 ps at TT (28, 36 and 39)
+     - long repeater chains across the top; in 1.0.1 the layout tool timed
+       such a path 0.9 ps slower and the model writer added the rest, which
+       was not traced further
+
+The pending row of 1.1 for ``hd1_ready``'s setup arc at TT held no arc over
+the budget on these layouts and was removed.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. Each has
 one Liberty view, at a typical corner (0.7 V, 25 C), which the flow uses at
@@ -598,14 +625,17 @@ check fails.
    * - ``spef/pb_top_{SS,TT,FF}.spef``, ``spef/pb_bank_{SS,TT,FF}.spef``
      - sign-off's extraction. ASAP7 has one set of RC rules, so the three
        files of a level are alike.
-   * - ``sdc/pb_top_{func,shift}_{SS,TT,FF}.sdc``
+   * - ``sdc/pb_top_{func,shift}_{SS,TT,FF}.sdc``,
+       ``sdc/pb_top_func_1200_{SS,TT,FF}.sdc``
      - the block's constraints by mode and corner, stand-alone, for the
-       budgets and exceptions
+       budgets and exceptions; ``func_1200`` is the functional mode of the
+       1.2 GHz grade
    * - ``scan/``
      - ``pb_top.stil``, ``pb_top_chains.csv`` and ``protocol.rst``, the scan
        chains for pattern generation
-   * - ``budgets.rst``
-     - port budgets and the insertion delays measured on these layouts
+   * - ``budgets.rst``, ``budgets_1200.rst``
+     - port budgets and the insertion delays measured on these layouts, with
+       the bank budgets of each grade
    * - ``sensor/``
      - ``pvt_sensor.lef``, ``pvt_sensor_{slow,typ,fast}.lib`` and
        ``pvt_sensor.sv``, for flat runs and simulation of the chip

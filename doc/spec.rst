@@ -419,9 +419,11 @@ again, since both lie within the target's band of 50 to 56%.
 
 South-edge pins follow the neighbour's order, west to east: ``wr0_``,
 ``rd0_``, ``wr1_``, ``rd1_``, ``hd0_``, ``hd1_``, ``rq0_``, ``rq1_``, each bus
-with bit 0 westmost and then its valid and ready. The register port, ``rst_n``,
-``clk`` and scan are on the west edge, and ``sens_clk`` and ``sens_rst_n`` on
-the north edge at the sensor column.
+with bit 0 westmost and then its valid and ready. ``clk`` stands between the
+``rd0_`` and ``wr1_`` groups, near the middle of the edge, with four empty
+pitches on either side. The register port, ``rst_n`` and scan are on the west
+edge, and ``sens_clk`` and ``sens_rst_n`` on the north edge at the sensor
+column.
 
 Bank
 ~~~~
@@ -444,42 +446,45 @@ The plan started from an estimate of about 26,000 cells a bank and 17,000 at
 the top, 225,000 in all. A bank synthesizes to half its estimate. The top
 comes to 1.7 times its estimate, because the two 552-bit write buses and the
 4,096-bit crossbar pass through registered taps and links along the strip
-(6,851 flops at the top, 3,559 in a bank). Layout then adds hold buffers,
-repeaters, port buffers and the clock trees (run records s05 and h01).
+(7,875 flops at the top since the strip registers of release 1.2, 3,559 in
+a bank). Layout then adds hold buffers, repeaters, port buffers and the
+clock trees (run records s05, h01 and g02).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Estimate
-     - Synthesized (h8)
-     - Routed logic cells (h8)
+     - Synthesized (g03)
+     - Routed logic cells (g03)
    * - ``pb_bank``, each
      - about 26,000
-     - 12,918
-     - 18,352
+     - 13,152
+     - 18,199
    * - ``pb_top``
      - about 17,000
-     - 29,301
-     - 56,548
+     - 31,508
+     - 58,544
    * - flat, eight banks
      - about 225,000
-     - 132,645
-     - 203,364
+     - 136,724
+     - 204,136
 
 Eight banks is the top of the accepted range of 6 to 8. Both write ports
 stay ready while four banks are eligible (section Steering), so with eight
 banks four can run short of free rows before a write port waits, and with six
 only two can. Eight banks also give the most buffer, 256 KB. The design is
-still under the estimate at synthesis (132,645 cells against 225,000).
+still under the estimate at synthesis (136,724 cells against 225,000).
 Nothing was added to reach a size and no function was cut.
 
 Clocks and modes
 ----------------
 
-``clk`` enters at a west-edge pin beside the strip, and its tree runs along
-the strip to the strip's registers and to each bank's clock pin at the middle
-of its south edge. The banks' own trees sit behind those pins, so the top
+``clk`` enters at a south-edge pin near the middle of the strip, and its tree
+runs both ways along the strip to the strip's registers and to each bank's
+clock pin at the middle of its south edge. Until release 1.2 the pin stood on
+the west edge. From the middle the tree is 64 ps shorter at SS, so every
+port path pays about 6 ps less in early and late derates. The banks' own trees sit behind those pins, so the top
 tree reaches the bank pins about one bank insertion delay earlier than its
 own registers. ``sens_clk`` enters at the north edge of the sensor column and
 runs down the column's margins beside the keep-out.
@@ -525,20 +530,28 @@ arrival at the registers:
    :header-rows: 1
 
    * - Ports
-     - Top
-     - Bank
+     - Top at 1.0 GHz
+     - Bank at 1.0 GHz
+     - Top at 833 ps
+     - Bank at 833 ps
      - Inputs held after the mean arrival
    * - inputs (``bw_``, ``br_``, ``rst_n``, ``scan_in``)
      - 800 ps
      - 200 ps
+     - 650 ps
+     - 183 ps
      - 30 ps
    * - ``bw_valid``
-     - 700 ps
-     - 300 ps
+     - 400 ps
+     - 600 ps
+     - 400 ps
+     - 433 ps
      - 30 ps
    * - outputs (``ba_``, ``bd_``, ``bs_``, ``scan_out``)
-     - 300 ps
      - 700 ps
+     - 300 ps
+     - 583 ps
+     - 250 ps
      -
 
 The shares come from flat timing of the first whole sign-off's layouts (top
@@ -568,9 +581,23 @@ Held to those alone, the top took 807 ps of an input's 800 ps and delivered
 an input 26.4 ps after the mean arrival (run h2).
 
 One pin differs: ``bw_valid`` enables the clock gate of the input data
-register, and the tree clocks that gate about 180 ps ahead of the registers'
-mean arrival, so the top drives it within 700 ps from its tap register beside
-the bank.
+register, and the tree clocks that gate about 150 ps ahead of the registers'
+mean arrival, so the top drives it within 400 ps from its tap register beside
+the bank (700 ps before release 1.2).
+
+At 833 ps (the 1.2 GHz grade) the budgets were derived again from run
+record g01. The write bus now starts at the strip registers, at most four
+banks away, so the top's part of an input falls to 650 ps, which leaves the
+bank 183 ps for its wire from the pin to the register, 17 ps less than at
+1.0 GHz. ``bw_valid`` comes from the tap register beside the bank, so the top
+needs little of the cycle for it, and 400 ps leaves the clock gate its setup
+at its early clock at either grade. Outputs keep 70% for the top. The write result to the
+handle queue head (``ba_``) is an output of this kind: it leaves the bank
+in cycle 4 and the handle is due on the port in cycle 5, so it takes no
+stage, and its bank side keeps 250 ps like the crossbar's ``bd_``. The
+other 1.0 GHz budgets stay as they were, so the slower grade has the room. The
+budget views of the top's flow carry the budgets at 833 ps, and flat timing
+checks both grades in all eight placements.
 
 Layout margins
 --------------
@@ -641,11 +668,70 @@ at the top. Three more things were checked before taking so little:
   a margin of 5 ps, the worst of them kept 5.7 ps in the flow and 0.8 ps in
   sign-off. With 6 ps it keeps 1.8 ps (run h7).
 
-Setup takes the floors of this release: the bank's worst slack at SS must
+Setup took the floors of release 1.1: the bank's worst slack at SS had to
 stay at least 10 ps, the top's 15 ps and flat timing's 14.1 ps. The bank's
 margin is the floor and 2 ps for the flow's extraction. The top's adds the
 7 ps that the bank views hide from flat timing on the write paths into the
-far banks to its floor. Both levels end far above them (27.5 and 70.3 ps).
+far banks to its floor. Both levels ended far above them (27.5 and 70.3 ps).
+
+Since release 1.2 the flow times the 1.2 GHz grade (833 ps), where setup
+must stay at least 0 ps at each level and flat, and the 1.0 GHz grade then
+has 167 ps more on every path between registers. ``make hold-margin`` was
+run again on the layouts of release 1.2 (run g03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Endpoints
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Largest
+   * - hold at FF
+     - ``pb_bank``
+     - 4,916
+     - -0.6
+     - +0.3
+     - +2.3
+     - +5.9
+   * - hold at FF
+     - ``pb_top``
+     - 13,394
+     - -0.5
+     - +1.0
+     - +6.4
+     - +14.6
+   * - setup at SS
+     - ``pb_bank``
+     - 579
+     - -7.2
+     - +1.4
+     - +2.3
+     - +2.7
+   * - setup at SS
+     - ``pb_top``
+     - 76
+     - +1.1
+     - +3.4
+     - +8.6
+     - +9.1
+
+Both levels were timed at 833 ps against the sign-off of the 1.2 GHz grade,
+since at 1.0 GHz the top has no setup endpoint under 60 ps. The bank's hold margin
+of 5 ps still covers its 99th percentile. For setup at 833 ps the bank needs
+at least the 2.7 ps that the flow reads more than sign-off, and keeps
+12 ps: with 6 ps the timing-driven placement moved the logic so that global
+routing overflowed M5 under the new corridor straps (run record g02).
+At the top the flow reads hold up to 14.6 ps above sign-off, at port
+inputs, where sign-off found -9.3 ps on the first routed top at 833 ps
+(design review GR5). The repairs after the tree and on global routes keep
+6 ps, about the 99th percentile, and the routed repair, the last change to
+the cells, pads to 16 ps, which covers the largest difference. For setup
+the flow reads up to 9.1 ps more than sign-off, so the top's 22 ps keep
+sign-off above 0 ps at 833 ps with about 13 ps to spare; run g03 ends at
++22.3 ps.
 
 The two levels meet at the bank inputs through the budget views above, so
 neither level's hold margin enters the other's. 1.0.1 gave the top 25 ps of
@@ -668,6 +754,17 @@ so that every 16 um bump pad covers straps of its own net. ``VDD_SENSOR`` is
 the sensor's own 0.7 V net, fed from two bumps above the sensor column and
 taking the place of ``VDD`` in the mesh over the keep-out, and the sensor's
 1 mW is its load.
+
+At 1.2 GHz the SRAMs take 4.8 mW for each 256x128 and 3.0 mW for each
+256x64, and every cell's switching rises with the clock, so the block draws
+about a fifth more. The grids were sized for that power where the drop maps
+of the 1.0 GHz layouts showed it (run record g02). In the bank, the rows in
+each SRAM corridor end at SRAMs on both sides and are fed only from the
+corridor's straps, so each corridor has three M5 pairs, one near either
+edge and one in the middle. At the top, the port and hold buffers in the
+strip's south rows draw the most, so the M5 pairs stand 5.4 um apart, half
+the pitch of M6 and M7, and the M7 straps over the banks stand 2.7 um apart.
+The bumps did not move.
 
 Sensor views
 ------------
