@@ -45,6 +45,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "level cells %d, SLVT %d, cell area %.1f um2, macro area %.1f um2" \
     $logic_cells $slvt_cells $std_area $macro_area]
+set level_cells $logic_cells
+set level_slvt $slvt_cells
 
 # Bank figures
 # The bank's own run writes them; the top multiplies them by its banks.
@@ -84,15 +86,21 @@ if {$utilization < $low || $utilization > $high} {
     fail [format "utilization %.3f lies outside %s to %s" $utilization $low $high]
 }
 
-# SLVT share of the logic cells
+# SLVT share of the logic cells, of the level's own and, at the top, flat
 set slvt_limit [setting TARGET_MAX_SLVT_SHARE 0.28]
-if {$logic_cells == 0} {
-    fail "no logic cells"
-} else {
-    set share [expr {double($slvt_cells) / $logic_cells}]
-    puts [format "SLVT share %.4f (limit %s)" $share $slvt_limit]
+set shares [list level $level_cells $level_slvt]
+if {[llength $bank_instances]} {
+    lappend shares flat $logic_cells $slvt_cells
+}
+foreach {scope cells slvt} $shares {
+    if {$cells == 0} {
+        fail "no logic cells ($scope)"
+        continue
+    }
+    set share [expr {double($slvt) / $cells}]
+    puts [format "SLVT share %s %.4f (limit %s)" $scope $share $slvt_limit]
     if {$share > $slvt_limit} {
-        fail [format "SLVT share %.4f is over %s" $share $slvt_limit]
+        fail [format "SLVT share %s %.4f is over %s" $scope $share $slvt_limit]
     }
 }
 
