@@ -21,6 +21,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include flow/$(LEVEL)/config.mk
 include flow/$(LEVEL)/targets.mk
 
+# A make for one level exports its settings to the makes that it starts for
+# the other (make signoff builds the top from the bank's make). A setting
+# that only the other level gives would reach this level's flow from the
+# environment: the bank's ROUTED_PORT_MARGIN made the top's routed repair
+# read its SDC again, and the top's routing then depended on how make was
+# started. Such settings are dropped here.
+level_exports = $(shell sed -n 's/^ *export \{1,\}\([A-Za-z0-9_]\{1,\}\).*/\1/p' $(1))
+OTHER_LEVEL_SETTINGS := $(filter-out $(call level_exports,flow/$(LEVEL)/config.mk flow/$(LEVEL)/targets.mk), \
+  $(sort $(call level_exports,$(wildcard flow/*/config.mk flow/*/targets.mk))))
+$(foreach v,$(OTHER_LEVEL_SETTINGS),$(if $(filter environment,$(origin $(v))),$(eval undefine $(v))))
+
 DESIGN_JSON := designs/$(LEVEL).json
 RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
