@@ -80,3 +80,8 @@ g03,pb_bank,signoff,sign-off --record (all modes and corners),0.030,0.000,0.005,
 g03,pb_bank_1200,signoff,sign-off --record at 833 ps,0.013,0.000,0.005,,0,3013,18199,g02_closure_at_833.rst
 g03,pb_top,signoff,sign-off --record (all modes and corners),0.189,0.000,0.004,,0,7578,58544,g02_closure_at_833.rst
 g03,pb_top_1200,signoff,sign-off --record at 833 ps,0.022,0.000,0.004,,0,7578,58544,g02_closure_at_833.rst
+s10a,pb_top,signoff stopped,sign-off --release (stopped in the top's sign-off),,,,,,,,s10_release.rst
+s10,pb_bank,signoff,sign-off --release (all modes and corners),0.030,0.000,0.005,,0,3013,18199,s10_release.rst
+s10,pb_bank_1200,signoff,sign-off --release at 833 ps,0.013,0.000,0.005,,0,3013,18199,s10_release.rst
+s10,pb_top,signoff,sign-off --release (all modes and corners),0.189,0.000,0.004,,0,7578,58544,s10_release.rst
+s10,pb_top_1200,signoff,sign-off --release at 833 ps,0.022,0.000,0.004,,0,7578,58544,s10_release.rst
