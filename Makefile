@@ -59,7 +59,10 @@ include tools/handoff.mk
 
 # Stage inputs
 # Synthesis takes the design file's RTL list, by name, and not its bench
-# runs, so a new run rebuilds no layout.
+# runs, so a new run rebuilds no layout. A level's views of other blocks
+# count where they are read: the LEFs and the libraries of the layout and
+# synthesis from synthesis on, the views of the other corners at the
+# abstract, and the macros' GDS at the merge.
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard flow/$(LEVEL)/*.sdc) $(POST_SYNTH_TCL) $(LEVEL_VIEWS)
 FLOORPLAN_INPUTS := flow/$(LEVEL)/config.mk $(FOOTPRINT_TCL) flow/common/pins.tcl $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
 GPLACE_INPUTS := $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/common/scan_stitch.tcl flow/common/report_timing.tcl
@@ -67,8 +70,8 @@ PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
 CTS_INPUTS := $(sort $(POST_CTS_TCL) $(FLOW_COMMON_DIR)/post_cts.tcl) flow/common/scan_reorder.tcl $(HOLD_REPAIR_TCL)
 GRT_INPUTS := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS := $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL)
-FINISH_INPUTS := $(PRE_FINAL_REPORT_TCL)
-ABSTRACT_INPUTS := flow/common/abstract.tcl $(if $(BUDGET_VIEWS),scripts/budget_view.py)
+FINISH_INPUTS := $(PRE_FINAL_REPORT_TCL) scripts/gds_time.py $(ADDITIONAL_GDS)
+ABSTRACT_INPUTS := flow/common/abstract.tcl $(if $(BUDGET_VIEWS),scripts/budget_view.py) $(ABSTRACT_VIEWS)
 
 STAGES := synth floorplan gplace place cts grt route finish abstract
 

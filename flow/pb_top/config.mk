@@ -32,8 +32,12 @@ export MACRO_LIBS_FF = $(BANK_VIEWS)/pb_bank_fast.lib $(SENSOR_VIEWS)/pvt_sensor
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pb_bank/results/6_final.gds
 # The sensor and the banks' SRAMs have abstracts without layout.
 export GDS_ALLOW_EMPTY = pvt_sensor|fakeram_.*
-# A new bank run or sensor view starts the top again from synthesis.
-LEVEL_VIEWS = $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF) $(ADDITIONAL_GDS)
+# A bank or sensor view that changes starts the top again from the stage
+# that reads it: synthesis for the LEFs and the slow and fast libraries,
+# the abstract for the bank's own views at TT and FF, and the GDS merge for
+# the bank's GDS.
+LEVEL_VIEWS = $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS_SS)
+ABSTRACT_VIEWS = $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 
 # Synthesis
 # Each write tap and crossbar link stays a unit, so that no cell joins the
