@@ -74,8 +74,11 @@ define RUN_route
 $(call orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
 endef
 
+# The GDS leaves without time stamps, so that an unchanged layout gives the
+# same file.
 define RUN_finish
 $(call orfs,do-finish do-gds,6_finish)
+@$(PYTHON) scripts/gds_time.py $(RESULTS)/6_final.gds >> $(LOGS)/6_finish.log
 endef
 
 # One Liberty view per corner, each in a session of its own, from the
