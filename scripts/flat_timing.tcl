@@ -74,6 +74,24 @@ foreach file [list {*}$libs $top_netlist $bank_netlist $top_spef $bank_spef {*}$
     }
 }
 
+# The bank's own sign-off figure at this session's grade, for hold inside a
+# bank is seen a few ps worse flat than alone on this kit
+set alone "n/a"
+set bank_config [setting FLAT_BANK_CONFIG]
+foreach file $bank_figures {
+    set stream [open $file]
+    set alone ""
+    foreach line [split [read $stream] \n] {
+        if {[regexp "^${bank_config},${check}_slack_ns,(\[-0-9.eE+\]+)" $line -> value]} {
+            set alone [format %.1f [expr {$value * 1000}]]
+        }
+    }
+    close $stream
+    if {$alone eq ""} {
+        error "no ${check}_slack_ns of $bank_config in $file"
+    }
+}
+
 # Netlists
 foreach lib $libs {
     read_liberty $lib
@@ -305,19 +323,6 @@ foreach name $bank_names {
     }
     dict set limits $name [dict create insertion $insertion inside $worst_inside crossing $worst_crossing \
         skews $skews uses $uses partners $partners]
-}
-
-# The bank's own sign-off figure, for hold inside a bank is seen a few ps
-# worse flat than alone on this kit
-set alone "n/a"
-foreach file $bank_figures {
-    set stream [open $file]
-    foreach line [split [read $stream] \n] {
-        if {[regexp "^pb_bank,${check}_slack_ns,(\[-0-9.eE+\]+)" $line -> value]} {
-            set alone [format %.1f [expr {$value * 1000}]]
-        }
-    }
-    close $stream
 }
 
 # Report
