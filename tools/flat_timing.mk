@@ -31,15 +31,15 @@ FLAT_TIMER := $(if $(wildcard /usr/bin/time),/usr/bin/time -f '%e s %M kB' -o)
 flat-timing:
 	@mkdir -p $(FLAT_DIR); \
 	session() { \
-	  local mode=$${1%-*} corner=$${1#*-} libs sdc period=; \
+	  local mode=$${1%-*} corner=$${1#*-} libs sdc period= config=pb_bank; \
 	  case $$corner in SS) libs='$(FLAT_LIBS_SS)';; FF) libs='$(FLAT_LIBS_FF)';; esac; \
-	  case $$mode in func833) mode=func period=833; export CLK_PERIOD_PS=$$period;; esac; \
+	  case $$mode in func833) mode=func period=833 config=pb_bank_1200; export CLK_PERIOD_PS=$$period;; esac; \
 	  case $$mode in func) sdc='$(FLAT_SDC_func)';; shift) sdc='$(FLAT_SDC_shift)';; esac; \
 	  rm -f $(FLAT_DIR)/$$1.tsv $(FLAT_DIR)/$$1.rpt $(FLAT_DIR)/$$1.time; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP_SDC=$$sdc FLAT_BANK_SDC=$(FLAT_BANK_SDC) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef FLAT_BANK_SPEF=$(FLAT_BANK_PARASITICS)/$$corner.spef \
-	    FLAT_BANK_FIGURES='$(FLAT_BANK_FIGURES)' FLAT_REPORT=$(FLAT_DIR)/$$1.rpt FLAT_SUMMARY=$(FLAT_DIR)/$$1.tsv \
+	    FLAT_BANK_FIGURES='$(FLAT_BANK_FIGURES)' FLAT_BANK_CONFIG=$$config FLAT_REPORT=$(FLAT_DIR)/$$1.rpt FLAT_SUMMARY=$(FLAT_DIR)/$$1.tsv \
 	    $(FLAT_TIMER) $(if $(FLAT_TIMER),$(FLAT_DIR)/$$1.time) \
 	    $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$$1.log 2>&1 \
