@@ -352,7 +352,7 @@ handoff: $(SCAN_SHIFT_DIR)/cells/cells.f
 	cp build/pb_top/results/6_final.gds $(HANDOFF)/gds/pb_top.gds
 	$(PYTHON) $(HANDOFF_VIEWS) lef build/pb_top/abstract/pb_top.lef $(HANDOFF)/lef/pb_top.lef
 	for l in pb_top pb_bank; do cp build/$$l/results/6_final.v $(HANDOFF)/netlist/$$l.v; \
-	  for c in SS TT FF; do cp build/signoff/$$l/parasitics/$$c.spef $(HANDOFF)/spef/$${l}_$$c.spef; done; done
+	  for c in SS TT FF; do sed '1,20s/^\*DATE .*/*DATE ""/' build/signoff/$$l/parasitics/$$c.spef > $(HANDOFF)/spef/$${l}_$$c.spef; done; done
 	for c in slow typ fast; do \
 	  { echo '$(LIB_NOTE)'; cat build/pb_bank/abstract/pb_bank_$$c.lib; } > $(HANDOFF)/lib/pb_bank_$$c.lib; done
 	cp views/pvt_sensor/pvt_sensor.lef views/pvt_sensor/pvt_sensor_*.lib models/pvt_sensor.sv $(HANDOFF)/sensor/
@@ -365,7 +365,7 @@ handoff: $(SCAN_SHIFT_DIR)/cells/cells.f
 	$(PYTHON) scripts/scan_chains.py --top pb_top --netlist $(HANDOFF)/netlist/pb_top.v --netlist $(HANDOFF)/netlist/pb_bank.v \
 	  $(addprefix --cells ,$(SCAN_CELLS) $(SCAN_TOP_MODELS)) --describe $(HANDOFF)/scan > $(HANDOFF_WORK)/scan_trace.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/scan_trace.log; exit 1; }
-	$(KLAYOUT_PYTHON) scripts/handoff/manifest.py $(HANDOFF) build/pb_top/results/6_final.gds > $(HANDOFF)/manifest.rst
+	$(KLAYOUT_PYTHON) scripts/handoff/manifest.py $(HANDOFF) build/pb_top/results/6_final.gds '$(HANDOFF_RUN)' > $(HANDOFF)/manifest.rst
 	$(MAKE) --no-print-directory LEVEL=pb_top check-handoff
 
 # Each mode's SDC at each corner, as it applies to the routed top: the port
@@ -382,7 +382,7 @@ handoff-sdc:
 	  case $$mode in *_1200) export CLK_PERIOD_PS=833;; esac; \
 	  HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_LIBS="$$libs" HANDOFF_DEF=build/pb_top/results/6_final.def \
 	  HANDOFF_SPEF=build/signoff/pb_top/parasitics/$$corner.spef HANDOFF_MODE_SDC=flow/pb_top/pb_top_$${mode%_1200}.sdc \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_RUN="$(HANDOFF_RUN)" \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	  HANDOFF_OUT=$(HANDOFF)/sdc/pb_top_$${mode}_$$corner.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/handoff/write_sdc.tcl \
 	    > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 \
@@ -401,6 +401,12 @@ check-handoff:
 	done; \
 	grep -e '^FAIL' -e '^check-handoff' -e 'handoff:' -e 'rror' $(HANDOFF)/check.log; \
 	exit $$status
+
+# Size and MD5 of every hand-off file; with HANDOFF_OTHER, the same files
+# and sums are required in a second build's hand-off
+.PHONY: handoff-sums
+handoff-sums:
+	$(PYTHON) scripts/handoff/sums.py $(HANDOFF) $(if $(HANDOFF_OTHER),--compare $(HANDOFF_OTHER))
 
 # Worst setup and hold slack of each mode at each corner, timed from the
 # hand-off's netlist, parasitics, SDC and Liberty, against sign-off's report
