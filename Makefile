@@ -240,6 +240,87 @@ cycle-classes:
 hold-margin:
 	$(PYTHON) scripts/hold_margin.py $(LEVEL) --release build --work build/hold_margin
 
+# Leakage of both routed levels at SS, TT and FF, with the workload's state
+# probabilities, and sign-off's workload power at both grades. The TT
+# leakage is also taken with the 1.2 GHz grade's workload, and each must
+# match sign-off's figure of its level and grade within
+# POWER_TOLERANCE_PCT.
+POWER_DIR := build/power_corners
+POWER_CORNERS := SS:0.63:100 TT:0.70:25 FF:0.77:0
+# The sessions read sign-off's libraries and activity, so the figures agree
+# to rounding. The other grade's workload alone moves the top by 0.23%.
+POWER_TOLERANCE_PCT ?= 0.1
+POWER_SESSIONS ?= 1
+POWER_LIBS_SS ?= $(SLOW_LIBS)
+POWER_LIBS_TT ?= $(TYPICAL_LIBS)
+POWER_LIBS_FF ?= $(FAST_LIBS)
+POWER_GROUPS_pb_bank := sram fakeram_*
+POWER_GROUPS_pb_top := bank pb_bank sensor pvt_sensor
+POWER_RUNS = $(addsuffix :$(LEVEL),$(POWER_CORNERS)) $(addsuffix :$(LEVEL)_1200,$(filter TT:%,$(POWER_CORNERS)))
+
+.PHONY: power-corners power-corners-level
+power-corners:
+	@mkdir -p $(POWER_DIR)/work
+	rm -f $(POWER_DIR)/work/*.tsv $(POWER_DIR)/power_corners.rst
+	$(MAKE) --no-print-directory LEVEL=pb_bank power-corners-level
+	$(MAKE) --no-print-directory LEVEL=pb_top power-corners-level
+	$(PYTHON) scripts/power_corners.py --work $(POWER_DIR)/work --signoff build/signoff --configs signoff \
+	  --corners '$(POWER_CORNERS)' --tolerance $(POWER_TOLERANCE_PCT) --output $(POWER_DIR)/power_corners.rst
+
+# A level without a view per corner reads its macros' single view at every
+# corner, and only those may differ from the corner's conditions.
+# A failed session stops the rest (exit 255 ends xargs).
+power-corners-level:
+	@for entry in $(POWER_RUNS); do echo $$entry | tr ':' ' '; done \
+	| xargs -P $(POWER_SESSIONS) -L 1 bash -c 'corner=$$0 voltage=$$1 temperature=$$2 config=$$3; \
+	  case $$corner in SS) libs="$(POWER_LIBS_SS)";; TT) libs="$(POWER_LIBS_TT)";; FF) libs="$(POWER_LIBS_FF)";; esac; \
+	  run=$${corner}$${config#$(LEVEL)}; log=$(POWER_DIR)/work/$(LEVEL)_$$run.log; \
+	  PC_LEVEL=$(LEVEL) PC_CORNER=$$corner PC_EXPECT="$$voltage $$temperature" PC_LIBS="$$libs" \
+	  PC_SINGLE_VIEWS="$(if $(MACRO_LIBS_TT),,$(notdir $(ADDITIONAL_LIBS)))" PC_GROUPS="$(POWER_GROUPS_$(LEVEL))" \
+	  PC_NETLIST=$(RESULTS)/6_final.v PC_ACTIVITY=build/signoff/$$config/activity/activity.tcl \
+	  PC_WORK=$(POWER_DIR)/work PC_OUT=$(POWER_DIR)/work/$(LEVEL)_$$run.tsv \
+	  $(STA) -no_init -no_splash -threads 4 -exit scripts/power_corners.tcl > $$log 2>&1 \
+	  && grep -q "^power_corners: $(LEVEL) $$corner done" $$log \
+	  || { grep "^power_corners" $$log | grep -v " (corner)$$"; echo "power-corners: $(LEVEL) $$run failed, see $$log"; exit 255; }'
+
+# The sensor interface of the released top: the codes into their capture
+# registers, the synchronizers' first stages, sens_rst_n and the held codes,
+# setup at SS and hold at FF, in both modes at both grades. Sessions run one
+# at a time, each with one corner's libraries, and the table then checks
+# the worst paths against sign-off's report of each grade.
+SENSOR_DIR ?= build/sensor_timing
+SENSOR_DEF ?= build/pb_top/results/6_final.def
+SENSOR_SPEF_DIR ?= build/signoff/pb_top/parasitics
+SENSOR_SDC_DIR ?= flow/pb_top
+SENSOR_GRADES ?= 1000=build/signoff/pb_top 833=build/signoff/pb_top_1200
+SENSOR_RUNS ?= $(foreach grade,1000 833,$(foreach mode,func shift,$(foreach corner,SS FF,$(mode)-$(corner)-$(grade))))
+SENSOR_SYNC_FROM := u_sensor_if.flag* u_sensor_if.alive*
+sensor_libs = $(foreach lib,$(call kit_cell_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),build/signoff/pb_top/liberty$(lib),$(lib))) \
+  $(MACRO_LIBS_$(1))
+
+.PHONY: sensor-timing
+sensor-timing:
+ifneq ($(LEVEL),pb_top)
+	@$(MAKE) --no-print-directory LEVEL=pb_top sensor-timing
+else
+	@mkdir -p $(SENSOR_DIR)
+	@for run in $(SENSOR_RUNS); do \
+	  mode=$${run%%-*} grade=$${run##*-} corner=$${run#*-}; corner=$${corner%-*}; \
+	  libs='$(call sensor_libs,FF)'; [ $$corner = SS ] && libs='$(call sensor_libs,SS)'; \
+	  rm -f $(SENSOR_DIR)/$$run.tsv; \
+	  CLK_PERIOD_PS=$$grade SENSOR_LEFS='$(KIT_LEFS)' SENSOR_LIBS="$$libs" SENSOR_DEF=$(SENSOR_DEF) \
+	    SENSOR_SPEF=$(SENSOR_SPEF_DIR)/$$corner.spef SENSOR_SDC=$(SENSOR_SDC_DIR)/pb_top_$$mode.sdc \
+	    SENSOR_MODE=$$mode SENSOR_CORNER=$$corner SENSOR_GRADE=$$grade SENSOR_SYNC_FROM='$(SENSOR_SYNC_FROM)' \
+	    SENSOR_OUT=$(SENSOR_DIR)/$$run.tsv \
+	    $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/sensor_timing.tcl > $(SENSOR_DIR)/$$run.log 2>&1 \
+	  || { grep -v -e '^\[INFO' -e '^\[WARNING' $(SENSOR_DIR)/$$run.log | tail -5; \
+	       echo "sensor-timing: $$run failed, see $(SENSOR_DIR)/$$run.log"; exit 1; }; \
+	  grep '^sensor_timing: done' $(SENSOR_DIR)/$$run.log | sed "s/^sensor_timing:/$$run/"; \
+	done
+	$(PYTHON) scripts/sensor_timing.py --runs $(SENSOR_DIR) --grades '$(SENSOR_GRADES)' \
+	  --output $(SENSOR_DIR)/sensor_timing.rst
+endif
+
 # CI: sign-off's own checks of both levels at both grades (1.0 GHz under
 # pb_bank and pb_top, 1.2 GHz under pb_bank_1200 and pb_top_1200) and their
 # early checks (the bank on its placed DEF, the top on its synthesized
@@ -287,7 +368,7 @@ ci-equivalence:
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
   LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets LEVEL=pb_bank/cell-kinds LEVEL=pb_top/cell-kinds \
-  scan-shift scan-paths flat-timing reset-check
+  scan-shift scan-paths flat-timing reset-check power-corners sensor-timing
 
 .PHONY: signoff signoff-checks
 signoff:
