@@ -25,6 +25,11 @@ set ::clock_tree_built 1
 read_sdc [setting MODEL_SDC]
 set_propagated_clock [all_clocks]
 
+# Settings of the model writer that the make rule gives
+if {[info exists ::env(MODEL_SETTINGS)]} {
+    eval $::env(MODEL_SETTINGS)
+}
+
 # The model holds the tree's own delay, so the source latency stays out.
 set_clock_latency -source 0 [all_clocks]
 set out [setting MODEL_OUT]
