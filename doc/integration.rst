@@ -9,12 +9,19 @@ faster grade of the same layout, 1.2 GHz, and on the sensor's 50 MHz
 through its bumps, routes to pins on three edges and times it with the
 Liberty models or flat with the netlists and parasitics of the hand-off.
 
-Every figure below names its run. Release 1.2 lays out both levels again
+Every figure below names its run. Release 1.2 laid out both levels again
 for the 1.2 GHz grade (833 ps), which the same layouts also sign off at
 1.0 GHz (run records g01 and g02). g03 is the run of ``make record`` on
 them, with sign-off of both grades, every project check and the hand-off.
-The release run of 1.2, ``make signoff`` from a clean checkout, has not been
-made yet. Figures of release 1.1 come from h8 and s09.
+The release run of 1.2, s10, built the same layouts from a clean checkout
+(routed DEFs ``e127dad56ebb1efbfc926842eea2d28f`` for the bank and
+``dad39627a5050c36cdb974b77e8e3638`` for the top) and gave every sign-off
+figure of g03. Release 1.2.1 keeps these layouts and mends the hand-off and
+these notes. g04 is the working checkout's build of 1.2.1 with the analyses
+that 1.2 lacked (port windows, hold buffers, leakage at every corner and the
+sensor interface), on the same DEFs (run record g04). The README gives the
+release run of 1.2.1 and its results. Figures of release 1.1 come from h8
+and s09.
 
 Outline and placement
 ---------------------
@@ -46,7 +53,7 @@ Pins
 
 There are 2,512 signal pins, each 0.024 by 0.24 um at the die edge.
 Positions are pin centres in the block's own coordinates, from the routed
-top of release 1.2 (the layout of ``make record`` before the release run).
+top of releases 1.2 and 1.2.1 (g03, s10 and g04).
 
 .. list-table::
    :header-rows: 1
@@ -210,14 +217,51 @@ The 2% counts from the bump sites, so the drop in the bumps, the package
 and the chip's supplies comes on top of it.
 
 Sign-off's power check gives 603.3 mW for the whole block on the
-testbench's sustained workload at TT at 1.0 GHz and 721.0 mW at 1.2 GHz
-(g03, against 596.5 mW in 1.1). The eight banks take 538.3 mW of it at
-1.0 GHz (67.3 mW each, about half of it the SRAMs' assumed 34.5 mW) and
-643.4 mW at 1.2 GHz (80.4 mW each), the sensor its assumed 1 mW, and the
-top's own cells the rest. Leakage is 0.23 mW of the top's own cells and
-1.23 mW a bank. The activity comes from a simulation without cell delays,
-so glitch power is left out. At 0.7 V the block draws about 1.03 A at
-1.2 GHz.
+testbench's sustained workload at TT (0.70 V, 25 C) at 1.0 GHz and
+721.0 mW at 1.2 GHz (g03, against 596.5 mW in 1.1). The eight banks take
+538.3 mW of it at 1.0 GHz (67.3 mW each, about half of it the SRAMs'
+assumed 34.5 mW) and 643.4 mW at 1.2 GHz (80.4 mW each), the sensor its
+assumed 1 mW, and the top's own cells the rest. The activity comes from a
+simulation without cell delays, so glitch power is left out. At 0.7 V the
+block draws about 1.03 A at 1.2 GHz.
+
+Leakage at each corner comes from ``make power-corners`` (g04): the routed
+netlists with the kit's libraries of the corner, at the corner's own voltage
+and temperature, and the workload's state probabilities at 1.0 GHz. At TT
+it equals sign-off's leakage figures. The 1.2 GHz workload moves the TT
+leakage by 0.23% at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leakage (mW)
+     - SS (0.63 V, 100 C)
+     - TT (0.70 V, 25 C)
+     - FF (0.77 V, 0 C)
+   * - one bank, its own cells
+     - 0.501
+     - 0.072
+     - 0.045
+   * - one bank, its nine SRAMs
+     - 1.160
+     - 1.160
+     - 1.160
+   * - the top's own cells
+     - 1.550
+     - 0.235
+     - 0.147
+   * - the block, with eight banks
+     - 14.84
+     - 10.09
+     - 9.79
+
+SLVT cells give most of it: 1.375 of the top's 1.550 mW at SS, and 0.355 of
+a bank's 0.501 mW. The SRAMs' Liberty has a single view at 0.7 V and 25 C,
+so their 9.28 mW in the block are the same figure in every column. If they
+rose from TT to SS as the banks' own cells do (6.9 times), the SRAMs alone
+would leak about 64.5 mW at SS, so the SS total is a floor and the package
+budget should take the SRAMs' own figure at SS once the real macros are
+known. The sensor's views state no leakage, and it is left out of the table.
 
 Clocks
 ------
@@ -365,6 +409,149 @@ ports keep the same budgets in ps, because the neighbours' timing does not
 scale with the scan clock, and the scan ports of chains 0 to 39 get
 2,500 ps, half the shift period, each way.
 
+How far each budget can move is the slack of the port group's worst path
+on the routed top (g04, run record g04). An input's budget can grow by its
+setup slack at SS at the grade that the chip runs, and its data may come
+earlier than the mean clock arrival by its hold slack at FF. An output's
+budget can grow by its setup slack, and the neighbour may ask for as much
+hold time as its hold slack at FF. Hold does not depend on the period, so
+one hold column serves both grades. The hold buffers of the block's own
+inputs are placed for the budgets above, so a budget that moves by more
+than these figures means a new layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget (ps)
+     - Setup slack at 1.0 GHz (ps)
+     - Setup slack at 1.2 GHz (ps)
+     - Hold slack at FF (ps)
+   * - ``wr0_valid``, ``wr0_data``
+     - in
+     - 400
+     - 253.2
+     - 86.2
+     - 12.0
+   * - ``wr1_valid``, ``wr1_data``
+     - in
+     - 400
+     - 238.6
+     - 71.6
+     - 12.6
+   * - ``wr0_ready``
+     - out
+     - 400
+     - 377.3
+     - 210.3
+     - 84.2
+   * - ``wr1_ready``
+     - out
+     - 400
+     - 341.0
+     - 174.0
+     - 98.0
+   * - ``rq0_valid``, ``rq0_handle``
+     - in
+     - 450
+     - 208.1
+     - 41.1
+     - 15.1
+   * - ``rq1_valid``, ``rq1_handle``
+     - in
+     - 450
+     - 217.6
+     - 50.6
+     - 15.0
+   * - ``rq0_ready``
+     - out
+     - 450
+     - 340.9
+     - 173.9
+     - 85.0
+   * - ``rq1_ready``
+     - out
+     - 450
+     - 338.1
+     - 171.2
+     - 86.8
+   * - ``rd0_valid``, ``rd0_data``
+     - out
+     - 450
+     - 340.9
+     - 173.9
+     - 47.3
+   * - ``rd1_valid``, ``rd1_data``
+     - out
+     - 450
+     - 317.1
+     - 150.1
+     - 51.7
+   * - ``hd0_ready``, ``hd1_ready``
+     - in
+     - 500
+     - 189.3
+     - 22.3
+     - 11.7
+   * - ``hd0_valid``, ``hd0_handle``
+     - out
+     - 500
+     - 296.5
+     - 129.5
+     - 55.8
+   * - ``hd1_valid``, ``hd1_handle``
+     - out
+     - 500
+     - 293.9
+     - 126.9
+     - 58.9
+   * - register port
+     - in
+     - 550
+     - 189.6
+     - 22.6
+     - 3.9
+   * - register port
+     - out
+     - 550
+     - 258.1
+     - 91.1
+     - 47.3
+   * - ``rst_n``
+     - in
+     - 500
+     - 202.3
+     - 35.3
+     - 26.9
+   * - ``sens_rst_n``
+     - in
+     - 10,000
+     - 9,425.8
+     - 9,425.8
+     - 97.4
+   * - ``scan_in`` (five-cycle paths of the functional mode)
+     - in
+     - 500
+     - 3,220.1
+     - 2,385.1
+     - 20.9
+   * - ``scan_out`` (the same)
+     - out
+     - 500
+     - 3,270.8
+     - 2,435.8
+     - 63.2
+
+Without their hold buffers, the write ports' inputs would miss hold at FF
+by up to 52.1 ps (``wr1_``), the register port's by 43.3 ps, ``rq0_`` by
+19.0 ps and ``hd0_ready`` and ``hd1_ready`` by 10.0 ps. These inputs
+therefore cannot take data earlier than the table allows without new
+buffers, and buffers added for an earlier arrival come out of the setup
+slack. The register port at 1.2 GHz is the tightest group: 22.6 ps of setup
+and 3.9 ps of hold. The bank's own budgets and windows are in run record
+g04.
+
 The project's SDCs take the mean arrival from the sign-off command's helper,
 which refers the port delays to the register nearest the mean arrival once
 the tree is built. The hand-off's SDCs stand alone: ``make handoff`` reads
@@ -373,7 +560,8 @@ writes it out (``sdc/pb_top_{func,shift,func_1200}_{SS,TT,FF}.sdc``, the
 last with ``clk`` at 833 ps for the 1.2 GHz grade, whose shift mode is the
 same as the other's), so every port
 delay names its reference pin, and the head of the file says which register
-that is, which commit and layout it comes from, and the units (ps, fF). At
+that is, which layout it comes from (the routed DEF's MD5), and the units
+(ps, fF). At
 SS the functional budgets of ``clk`` refer to
 ``u_egress_xbar.g_port[0].out_beat[456]$_DFF_P_/CLK`` and at FF to
 ``u_egress_xbar.g_port[0].west_beat[384]$_DFF_P_/CLK`` (g03), so each file
@@ -510,6 +698,49 @@ model ``models/pvt_sensor.sv``. Its pins are on M5 along its south edge at
 ``VDD_SENSOR``. The codes are valid 3,000 ps after the clock edge at SS
 (Firecrest-PB specification, section Sensor views).
 
+The interface is timed through these views by sign-off in both modes at
+SS, TT and FF, and group by group by ``make sensor-timing`` on the routed
+top with sign-off's parasitics (g04; ``make signoff`` runs it too). The
+codes are captured on the next ``sens_clk`` edge, 20 ns later. The flag and
+alive bit cross into ``clk`` through two-flop synchronizers, and the
+``clk`` copy loads the held codes on a flag edge. The crossings into
+``clk`` have a ``set_max_delay`` of one ``clk`` period (1,000 ps in shift)
+without clock latency, and no hold check. ``sens_rst_n`` resets only
+``sens_clk`` registers and is timed as a ``sens_clk`` input. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Setup at SS, 1.0 GHz
+     - Setup at SS, 1.2 GHz
+     - Hold at FF
+   * - ``u_sensor`` codes to their capture registers
+     - 20
+     - 16,533.7
+     - 16,533.7
+     - 1,389.1
+   * - flag and alive bit into the synchronizers' first stages
+     - 2
+     - 841.8
+     - 674.8
+     - not timed
+   * - held codes into the ``clk`` copy
+     - 21
+     - 708.6
+     - 541.6
+     - not timed
+   * - ``sens_rst_n``
+     - 47
+     - 9,425.8
+     - 9,425.8
+     - 97.4
+
+The shift mode gives the same figures but for the crossings at 1.2 GHz,
+whose limit stays 1,000 ps in shift. Where sign-off reports the same
+endpoint, its slack agrees to 0.001 ps.
+
 What the models rest on
 -----------------------
 
@@ -546,9 +777,11 @@ set from what the model's storage can change (table values rounded to
 0.01 ps, interpolation of the bank's clock-tree tables between slew points)
 and 1 ps for the model writer's own delay calculation. It was written
 after a first look at the setup and hold arcs of three ports and before the
-whole sample was measured. On the layouts of release 1.2 (g03), 28,951 of
-28,980 arcs at 2,415 ports agree within 2 ps. The other 29, all on the
-pessimistic side, stand in ``signoff/pending``:
+whole sample was measured. On the layouts of release 1.2 with the models of
+1.2.1 (g04), 28,959 of 28,980 arcs at 2,415 ports agree within 2 ps, and
+the worst arc lies 3.21 ps above the routed top at SS, 2.34 ps at TT and
+1.40 ps at FF. The other 21, all late clock-to-output arcs of scan outputs
+and all on the pessimistic side, stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -556,20 +789,22 @@ pessimistic side, stand in ``signoff/pending``:
    * - Arcs
      - Model against routed
      - Cause
-   * - ``hd0_ready`` and ``hd1_ready``, hold
-     - +2.60 to +5.79 ps at SS, TT and FF
-     - not traced on this layout; in 1.0.1 the same port's hold arc
-       differed by the layout tool's and OpenSTA's delays of one AO32x1 on
-       its shortest path (31.4 against 36.5 ps)
    * - ``scan_out[21]`` to ``scan_out[30]`` and ``scan_out[39]``, late
        clock to output
      - +2.01 to +3.21 ps at SS, +2.00 to +2.34 ps at TT (28, 36 and 39)
-     - long repeater chains across the top; in 1.0.1 the layout tool timed
-       such a path 0.9 ps slower and the model writer added the rest, which
-       was not traced further
+     - the model writer adds 0.18 to 2.71 ps to its own path arrival in
+       every late clock-to-output arc (mean 0.64 ps at SS), the same at
+       every table point, and no setting given to it moves this. The rest,
+       0.21 to 0.85 ps, is the writer's slower timing of the long repeater
+       chains across the top (``BUFx3`` stages at 90 to 140 ps slew)
 
-The pending row of 1.1 for ``hd1_ready``'s setup arc at TT held no arc over
-the budget on these layouts and was removed.
+The early clock-to-output arcs equal the path within 0.01 ps, so only the
+late arcs carry this margin. In release 1.2 the hold arcs of ``hd0_ready``
+and ``hd1_ready`` also lay up to 5.79 ps above the routed top. The model
+writer timed the inputs of a gate that carry one signal as switching
+together, which made one AO32x1 on their shortest path 4.8 ps faster early
+than sign-off's timer does. The models of 1.2.1 take the inputs one by one,
+and these arcs now agree within -0.05 to +0.16 ps.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. Each has
 one Liberty view, at a typical corner (0.7 V, 25 C), which the flow uses at
@@ -599,6 +834,16 @@ seen to fail on a damaged copy (run record s07). In 1.1 the arc check
 failed the two pending rows of 1.0.1 that no longer held an arc over the
 budget, and they were removed. ``make signoff`` fails where the
 check fails.
+
+No file of the hand-off holds a date, host name, absolute path or run time,
+so two builds of one commit give the same files byte for byte. The flow
+writes the GDS of both levels with its time stamps cleared, the SPEFs are
+sign-off's with the date line left empty, and each SDC names its layout by
+the routed DEF's MD5 but not the commit. ``manifest.rst`` names the commit
+and lists every file with its size and MD5, and
+``make handoff-sums HANDOFF_OTHER=<folder>`` compares a second build's
+hand-off with this one file by file. The kit's sequential libraries in
+``lib/kit/`` keep the kit's own dates in their headers.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +887,7 @@ check fails.
    * - ``pins.csv``
      - the pins in edge order, for the neighbours' pin plans
    * - ``manifest.rst``
-     - the list of the hand-off's files
+     - the commit, and the hand-off's files with their sizes and MD5 sums
    * - ``check.log``
      - the check of the views against the routed layout
 
