@@ -530,9 +530,10 @@ check-handoff-arcs:
 	done; exit $$status
 
 # The scan description against the chains that make scan-shift traced and
-# shifted, and against a second trace that walks forward from scan_in
+# shifted, and against a second trace that walks forward from scan_in. The
+# command is not echoed, since its cell models' paths would reach check.log.
 check-handoff-scan: $(SCAN_SHIFT_DIR)/cells/cells.f
-	$(PYTHON) scripts/handoff/scan_check.py --stil $(HANDOFF)/scan/pb_top.stil --csv $(HANDOFF)/scan/pb_top_chains.csv \
+	@$(PYTHON) scripts/handoff/scan_check.py --stil $(HANDOFF)/scan/pb_top.stil --csv $(HANDOFF)/scan/pb_top_chains.csv \
 	  --chains $(SCAN_SHIFT_DIR)/pb_top/chains.txt --flops $(SCAN_SHIFT_DIR)/pb_top/flops.txt \
 	  --netlist $(HANDOFF)/netlist/pb_top.v --netlist $(HANDOFF)/netlist/pb_bank.v \
 	  $(addprefix --cells ,$(SCAN_CELLS) $(SCAN_TOP_MODELS))
