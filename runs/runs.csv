@@ -87,3 +87,8 @@ s10,pb_top,signoff,sign-off --release (all modes and corners),0.189,0.000,0.004,
 s10,pb_top_1200,signoff,sign-off --release at 833 ps,0.022,0.000,0.004,,0,7578,58544,s10_release.rst
 g04,pb_bank,abstract,rebuild of g03's layout with the new stage keys (same DEF); windows at 1000 and 833 ps,0.030,0.000,0.005,,,3013,18199,g04_released_layouts.rst
 g04,pb_top,abstract,rebuild of g03's layout with the new stage keys (same DEF); windows at 1000 and 833 ps,0.189,0.000,0.004,,,7578,58544,g04_released_layouts.rst
+s11a,pb_top,signoff stopped,sign-off --release (stopped in the top's sign-off; check.log held an absolute path),,,,,,,,s11_release.rst
+s11,pb_bank,signoff,sign-off --release (all modes and corners),0.030,0.000,0.005,,0,3013,18199,s11_release.rst
+s11,pb_bank_1200,signoff,sign-off --release at 833 ps,0.013,0.000,0.005,,0,3013,18199,s11_release.rst
+s11,pb_top,signoff,sign-off --release (all modes and corners),0.189,0.000,0.004,,0,7578,58544,s11_release.rst
+s11,pb_top_1200,signoff,sign-off --release at 833 ps,0.022,0.000,0.004,,0,7578,58544,s11_release.rst
