@@ -321,6 +321,29 @@ else
 	  --output $(SENSOR_DIR)/sensor_timing.rst
 endif
 
+# Currents of the supply grid from sign-off's drop analysis of each
+# configuration, by layer and via. The kit states no current density limit,
+# so the tables are figures for the chip team and the target fails only
+# where it cannot read its inputs.
+GRID_DIR ?= build/grid_currents
+GRID_SUPPLIES_pb_bank := VDD VSS
+GRID_SUPPLIES_pb_top := VDD VSS VDD_SENSOR
+
+.PHONY: grid-currents grid-currents-level
+grid-currents:
+	@mkdir -p $(GRID_DIR)
+	$(MAKE) --no-print-directory LEVEL=pb_bank grid-currents-level
+	$(MAKE) --no-print-directory LEVEL=pb_top grid-currents-level
+
+grid-currents-level:
+	@for config in $(LEVEL) $(LEVEL)_1200; do \
+	  rm -f $(GRID_DIR)/$$config.txt; \
+	  $(PYTHON) scripts/grid_currents.py --def $(RESULTS)/6_final.def $(addprefix --lef ,$(ADDITIONAL_LEFS)) \
+	    $(foreach net,$(GRID_SUPPLIES_$(LEVEL)),build/signoff/$$config/ir/$(net).current.csv) \
+	    > $(GRID_DIR)/$$config.tmp || { echo "grid-currents: $$config failed"; exit 1; }; \
+	  mv $(GRID_DIR)/$$config.tmp $(GRID_DIR)/$$config.txt; echo "grid-currents: $$config done"; \
+	done
+
 # CI: sign-off's own checks of both levels at both grades (1.0 GHz under
 # pb_bank and pb_top, 1.2 GHz under pb_bank_1200 and pb_top_1200) and their
 # early checks (the bank on its placed DEF, the top on its synthesized
@@ -368,7 +391,7 @@ ci-equivalence:
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
   LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets LEVEL=pb_bank/cell-kinds LEVEL=pb_top/cell-kinds \
-  scan-shift scan-paths flat-timing reset-check power-corners sensor-timing
+  scan-shift scan-paths flat-timing reset-check power-corners sensor-timing grid-currents
 
 .PHONY: signoff signoff-checks
 signoff:
