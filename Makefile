@@ -71,7 +71,7 @@ CTS_INPUTS := $(sort $(POST_CTS_TCL) $(FLOW_COMMON_DIR)/post_cts.tcl) flow/commo
 GRT_INPUTS := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS := $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL)
 FINISH_INPUTS := $(PRE_FINAL_REPORT_TCL) scripts/gds_time.py $(ADDITIONAL_GDS)
-ABSTRACT_INPUTS := flow/common/abstract.tcl $(if $(BUDGET_VIEWS),scripts/budget_view.py) $(ABSTRACT_VIEWS)
+ABSTRACT_INPUTS := flow/common/abstract.tcl flow/common/extract.tcl $(if $(BUDGET_VIEWS),scripts/budget_view.py) $(ABSTRACT_VIEWS)
 
 STAGES := synth floorplan gplace place cts grt route finish abstract
 
@@ -91,7 +91,7 @@ KEY_cts := $(call hash,$(KEY_place),$(CTS_INPUTS))
 KEY_grt := $(call hash,$(KEY_cts),$(GRT_INPUTS))
 KEY_route := $(call hash,$(KEY_grt),$(ROUTE_INPUTS))
 KEY_finish := $(call hash,$(KEY_route),$(FINISH_INPUTS))
-KEY_abstract := $(call hash,$(KEY_finish),$(ABSTRACT_INPUTS))
+KEY_abstract := $(call hash,$(KEY_finish) $(ABSTRACT_SETTINGS),$(ABSTRACT_INPUTS))
 
 stamp = $(STAMPS)/$(1).$(KEY_$(1))
 $(foreach i,1 2 3 4 5 6 7 8 9,$(eval FROM_$(word $(i),$(STAGES)) := $(wordlist $(i),9,$(STAGES))))

@@ -12,7 +12,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $out/${design}_abstract.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(ABSTRACT_SPEF)
+
+# Settings of the model writer that the make rule gives
+if {[info exists ::env(ABSTRACT_SETTINGS)]} {
+    eval $::env(ABSTRACT_SETTINGS)
+}
 
 # The model holds the tree's own delay, so the source latency stays out.
 set_clock_latency -source 0 [all_clocks]
