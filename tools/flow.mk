@@ -82,14 +82,26 @@ $(call orfs,do-finish do-gds,6_finish)
 endef
 
 # One Liberty view per corner, each in a session of its own, from the
-# functional constraints without their driving cells.
+# functional constraints without their driving cells and from sign-off's
+# extraction. laypnr's own extraction of the bank gave 13% more coupling
+# entries than sign-off's, and the views written from it read up to 8.8 ps
+# off sign-off's parasitics, so OpenROAD extracts, as sign-off does.
+# laypnr times the inputs of a gate that carry one signal as switching
+# together; the views take them one by one, as sign-off's timer does.
 ABSTRACT_DIR := $(BUILD)/abstract
+ABSTRACT_SETTINGS := set_joint_inputs 0
+EXTRACT_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 define RUN_abstract
 @mkdir -p $(ABSTRACT_DIR)
 @sed '/set_driving_cell/d' $(firstword $(MODE_SDC_FILES)) > $(ABSTRACT_DIR)/$(DESIGN_NAME)_abstract.sdc
+@EXTRACT_LEFS="$(KIT_LEFS)" EXTRACT_DEF=$(abspath $(RESULTS))/6_final.def EXTRACT_RULES=$(EXTRACT_RULES) \
+  EXTRACT_SPEF=$(abspath $(ABSTRACT_DIR))/$(DESIGN_NAME).spef \
+  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/common/extract.tcl > $(LOGS)/abstract_extract.log 2>&1 \
+  || { tail -20 $(LOGS)/abstract_extract.log; exit 1; }
 @for corner in slow typ fast; do \
   ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(ABSTRACT_DIR)) RESULTS_DIR=$(abspath $(RESULTS)) \
+  ABSTRACT_SPEF=$(abspath $(ABSTRACT_DIR))/$(DESIGN_NAME).spef ABSTRACT_SETTINGS="$(ABSTRACT_SETTINGS)" \
   $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(NUM_CORES) flow/common/abstract.tcl \
     > $(LOGS)/abstract_$$corner.log 2>&1 || { tail -40 $(LOGS)/abstract_$$corner.log; exit 1; }; \
   $(if $(BUDGET_VIEWS),$(PYTHON) scripts/budget_view.py $(ABSTRACT_DIR)/$(DESIGN_NAME)_$$corner.lib \
