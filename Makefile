@@ -445,7 +445,7 @@ handoff_kit = $(foreach lib,$(call kit_cell_libs,$(1)),$(if $(findstring _SEQ_,$
 handoff_libs = $(call handoff_kit,$(1)) $(MACRO_LIBS_$(1))
 STA ?= sta
 
-.PHONY: handoff handoff-sdc check-handoff check-handoff-sdc check-handoff-arcs check-handoff-scan
+.PHONY: handoff handoff-sdc check-handoff check-handoff-sdc check-handoff-arcs check-handoff-bank-arcs check-handoff-scan
 
 handoff: $(SCAN_SHIFT_DIR)/cells/cells.f
 	@for f in $(HANDOFF_SOURCES); do test -s $$f || { echo "handoff: missing $$f"; exit 1; }; done
@@ -500,7 +500,7 @@ check-handoff:
 	@status=0; \
 	$(PYTHON) $(HANDOFF_VIEWS) check build/pb_top/results/6_final.def $(HANDOFF)/lef/pb_top.lef $(HANDOFF)/pins.csv \
 	  > $(HANDOFF)/check.log || status=1; \
-	for part in sdc arcs scan; do \
+	for part in sdc arcs bank-arcs scan; do \
 	  $(MAKE) --no-print-directory LEVEL=pb_top check-handoff-$$part >> $(HANDOFF)/check.log 2>&1 || status=1; \
 	done; \
 	grep -e '^FAIL' -e '^check-handoff' -e 'handoff:' -e 'rror' $(HANDOFF)/check.log; \
@@ -530,27 +530,68 @@ check-handoff-sdc:
 	$(PYTHON) $(HANDOFF_VIEWS) slacks build/signoff/pb_top_1200/report.json $(HANDOFF_WORK) $(SDC_TOLERANCE_PS) _1200
 
 # The models' arcs at every port that has them, setup, hold, clock to output
-# and the clock-tree arcs, against the routed top timed at SS, TT and FF
-ARC_LOAD := 0
-
+# and the clock-tree arcs, against the routed top timed at SS, TT and FF, at
+# every index point of each arc's own tables. The full comparison of each
+# arc's worst point goes to arcs_CORNER.csv.
 check-handoff-arcs:
 	@mkdir -p $(HANDOFF_WORK)
 	@for pair in $(HANDOFF_CORNERS); do echo "$${pair%:*} $${pair#*:}"; done \
-	| xargs -P 3 -L 1 bash -c 'corner=$$0 view=$$1; \
+	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'corner=$$0 view=$$1; \
 	  case $$view in slow) kit="$(call handoff_kit,SS)";; typ) kit="$(call handoff_kit,TT)";; fast) kit="$(call handoff_kit,FF)";; esac; \
 	  $(PYTHON) $(HANDOFF_VIEWS) arcs-sdc $(HANDOFF)/sdc/pb_top_func_$$corner.sdc $(HANDOFF_WORK)/arcs_$$corner.sdc || exit 1; \
-	  ports=$$($(PYTHON) $(HANDOFF_VIEWS) ports $(HANDOFF)/lib/pb_top_$$view.lib) || exit 1; \
+	  $(PYTHON) $(HANDOFF_VIEWS) points $(HANDOFF)/lib/pb_top_$$view.lib $(HANDOFF_WORK)/arcs_points_$$corner.txt || exit 1; \
 	  ARCS_LIBS="$$kit $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF)/sensor/pvt_sensor_$$view.lib" \
 	  ARCS_NETLIST=$(HANDOFF)/netlist/pb_top.v ARCS_SPEF=$(HANDOFF)/spef/pb_top_$$corner.spef \
-	  ARCS_SDC=$(HANDOFF_WORK)/arcs_$$corner.sdc ARCS_LOAD=$(ARC_LOAD) ARCS_PORTS="$$ports" \
+	  ARCS_SDC=$(HANDOFF_WORK)/arcs_$$corner.sdc ARCS_POINTS=$(HANDOFF_WORK)/arcs_points_$$corner.txt \
 	  ARCS_OUT=$(HANDOFF_WORK)/arcs_$$corner.txt \
 	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/arcs.tcl > $(HANDOFF_WORK)/arcs_$$corner.log 2>&1 \
 	  || { grep -v 1212 $(HANDOFF_WORK)/arcs_$$corner.log | tail -20; exit 1; }'
 	@status=0; \
 	for pair in $(HANDOFF_CORNERS); do corner=$${pair%:*} view=$${pair#*:}; \
 	  $(PYTHON) $(HANDOFF_VIEWS) arcs $(HANDOFF)/lib/pb_top_$$view.lib $(HANDOFF)/lib/pb_bank_$$view.lib \
-	    $(HANDOFF_WORK)/arcs_$$corner.txt $(ARC_LOAD) $$corner signoff/pending || status=1; \
+	    $(HANDOFF_WORK)/arcs_$$corner.txt $$corner signoff/pending $(HANDOFF_WORK)/arcs_$$corner.csv || status=1; \
 	done; exit $$status
+
+# The bank's views against the routed bank at every index point of their
+# tables and at the slews and loads of its eight placements in the top,
+# twice: with the abstract's extraction, from which the views are written
+# (part writer), and with sign-off's, as the hand-off gives it (part
+# extraction). The two extractions are made alike, and the second part
+# shows that they stay so. The bank is timed with the kit's libraries and
+# the SRAM views that the views were written from.
+BANK_ARCS_SDC := build/pb_bank/abstract/pb_bank_abstract.sdc
+BANK_ARCS_SPEF_writer = build/pb_bank/abstract/pb_bank.spef
+BANK_ARCS_SPEF_extraction = $(HANDOFF)/spef/pb_bank_$(1).spef
+bank_arcs_libs = $(call kit_cell_libs,$(1)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+check-handoff-bank-arcs:
+	@mkdir -p $(HANDOFF_WORK)
+	@test -s $(BANK_ARCS_SDC) || { echo "check-handoff bank-arcs: missing $(BANK_ARCS_SDC)"; exit 1; }
+	@$(PYTHON) $(HANDOFF_VIEWS) arcs-sdc $(BANK_ARCS_SDC) $(HANDOFF_WORK)/bank_arcs.sdc
+	@for pair in $(HANDOFF_CORNERS); do echo "$${pair%:*} $${pair#*:}"; done \
+	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'corner=$$0 view=$$1; \
+	  case $$view in slow) kit="$(call handoff_kit,SS)";; typ) kit="$(call handoff_kit,TT)";; fast) kit="$(call handoff_kit,FF)";; esac; \
+	  $(PYTHON) $(HANDOFF_VIEWS) points $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF_WORK)/bank_points_$$corner.txt || exit 1; \
+	  PLACE_LIBS="$$kit $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF)/sensor/pvt_sensor_$$view.lib" \
+	  PLACE_NETLIST=$(HANDOFF)/netlist/pb_top.v PLACE_SPEF=$(HANDOFF)/spef/pb_top_$$corner.spef \
+	  PLACE_SDC=$(HANDOFF)/sdc/pb_top_func_$$corner.sdc PLACE_OUT=$(HANDOFF_WORK)/bank_placements_$$corner.txt \
+	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/bank_placements.tcl \
+	    > $(HANDOFF_WORK)/bank_placements_$$corner.log 2>&1 \
+	  || { grep -v 1212 $(HANDOFF_WORK)/bank_placements_$$corner.log | tail -20; exit 1; }'
+	@for part in writer extraction; do for pair in $(HANDOFF_CORNERS); do echo "$$part $${pair%:*}"; done; done \
+	| xargs -P $(HANDOFF_SESSIONS) -L 1 bash -c 'part=$$0 corner=$$1; \
+	  case $$corner in SS) libs="$(call bank_arcs_libs,SS)";; TT) libs="$(call bank_arcs_libs,TT)";; FF) libs="$(call bank_arcs_libs,FF)";; esac; \
+	  case $$part in writer) spef=$(BANK_ARCS_SPEF_writer);; extraction) spef=$(call BANK_ARCS_SPEF_extraction,$$corner);; esac; \
+	  ARCS_DESIGN=pb_bank ARCS_LIBS="$$libs" ARCS_NETLIST=$(HANDOFF)/netlist/pb_bank.v ARCS_SPEF=$$spef \
+	  ARCS_SDC=$(HANDOFF_WORK)/bank_arcs.sdc ARCS_POINTS=$(HANDOFF_WORK)/bank_points_$$corner.txt \
+	  ARCS_PLACEMENTS=$(HANDOFF_WORK)/bank_placements_$$corner.txt ARCS_OUT=$(HANDOFF_WORK)/bank_arcs_$${part}_$$corner.txt \
+	  $(STA) -no_init -no_splash -exit -threads 4 scripts/handoff/arcs.tcl > $(HANDOFF_WORK)/bank_arcs_$${part}_$$corner.log 2>&1 \
+	  || { grep -v 1212 $(HANDOFF_WORK)/bank_arcs_$${part}_$$corner.log | tail -20; exit 1; }'
+	@status=0; \
+	for part in writer extraction; do for pair in $(HANDOFF_CORNERS); do corner=$${pair%:*} view=$${pair#*:}; \
+	  $(PYTHON) $(HANDOFF_VIEWS) bank-arcs $(HANDOFF)/lib/pb_bank_$$view.lib $(HANDOFF_WORK)/bank_arcs_$${part}_$$corner.txt \
+	    $$part $$corner signoff/pending $(HANDOFF_WORK)/bank_arcs_$${part}_$$corner.csv || status=1; \
+	done; done; exit $$status
 
 # The scan description against the chains that make scan-shift traced and
 # shifted, and against a second trace that walks forward from scan_in. The

@@ -354,6 +354,7 @@ class Model:
             fail(f"{path} holds no single library group")
         self.templates = {}
         self.pins = {}
+        self.limits = {}
         for name, argument, start, end, children in top[0][4]:
             if name == "lu_table_template":
                 self.templates[argument] = self.indices(start, end, children)
@@ -377,6 +378,9 @@ class Model:
             if name == "bus":
                 self.read_cell(grandchildren)
             if name == "pin":
+                limit = re.match(r"[^{}]*?\bmax_capacitance\s*:\s*([-\d.eE+]+)\s*;", self.text[start:end], re.S)
+                if limit:
+                    self.limits[argument] = float(limit.group(1))
                 arcs = []
                 for kind, _, arc_start, arc_end, tables in grandchildren:
                     if kind != "timing":
@@ -428,28 +432,40 @@ def lookup(table, conditions):
 
 
 def read_routed(path):
-    """Port timing and clock sinks written by arcs.tcl."""
-    ports = {}
+    """Port timing and clock sinks written by arcs.tcl, under the placement
+    that the last 'at' line names ('grid' for the tables' own points)."""
+    records = []
     clocks = {}
-    sinks = []
+    sinks = {}
+    places = {"grid": None}
+    at = "grid"
     with open(path) as timing:
         for line in timing:
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == "clock" and len(fields) == 4:
+            if fields[0] == "at" and len(fields) == 2 and fields[1] == "grid":
+                at = "grid"
+            elif fields[0] == "at" and len(fields) == 6:
+                at = fields[1]
+                places[at] = [float(v) for v in fields[2:]]
+            elif fields[0] == "clock" and len(fields) == 4:
                 clocks[(fields[1], fields[2])] = float(fields[3])
-            elif fields[0] == "sink" and len(fields) == 13:
-                sinks.append((fields[1], fields[2], fields[3], fields[4], [float(v) for v in fields[5:]]))
-            elif len(fields) == 5 and fields[2] in ("setup", "hold"):
-                ports[(fields[0], fields[2], fields[3])] = (fields[1], float(fields[4]))
-            elif len(fields) == 6 and fields[3] in ("max", "min"):
-                ports[(fields[0], f"{fields[2]} {fields[3]}", fields[4])] = (fields[1], float(fields[5]))
+            elif fields[0] == "sink" and len(fields) == 14:
+                sinks.setdefault((at, fields[1], float(fields[3])), []).append(
+                    (fields[1], fields[2], fields[4], fields[5], [float(v) for v in fields[6:]]))
+            elif len(fields) == 7 and fields[2] in ("setup", "hold"):
+                records.append({"at": at, "port": fields[0], "clock": fields[1], "kind": fields[2], "edge": fields[3],
+                                "first": float(fields[4]), "second": float(fields[5]), "routed": float(fields[6])})
+            elif len(fields) == 8 and fields[3] in ("max", "min"):
+                records.append({"at": at, "port": fields[0], "clock": fields[1],
+                                "kind": "late" if fields[3] == "max" else "early", "edge": fields[4],
+                                "first": float(fields[5]), "second": float(fields[6]), "routed": float(fields[7])})
             else:
                 fail(f"unparsed line in {path}: {line.strip()}")
-    if not ports or not sinks:
+    if not records or not sinks:
         fail(f"no port timing or no clock sinks in {path}")
-    return ports, clocks, sinks
+    return records, clocks, sinks, places
 
 
 def insertion(sinks, clocks, bank, clock, kind):
@@ -464,7 +480,7 @@ def insertion(sinks, clocks, bank, clock, kind):
             if name != clock or sink_kind != kind:
                 continue
             low, high = values[column] - offset, values[column + 1] - offset
-            if cell == "pb_bank":
+            if cell == "pb_bank" and bank is not None:
                 slew_low, slew_high = values[column + 4], values[column + 5]
                 low += lookup(bank.arcs("clk", "min_clock_tree_path")["tables"][f"cell_{edge}"],
                               {"input_net_transition": slew_low})
@@ -481,14 +497,14 @@ def insertion(sinks, clocks, bank, clock, kind):
 PENDING_PREFIX = "handoff:arcs:"
 
 
-def pending_arcs(path):
-    """Arcs over the budget that stand in the pending list: item patterns,
-    in which only '*' is a wildcard, with their reasons."""
+def pending_arcs(path, prefix):
+    """Arcs over the budget that stand in the pending list under a key:
+    item patterns, in which only '*' is a wildcard, with their reasons."""
     rows = {}
     for line in open(path):
         fields = line.split(None, 1)
-        if fields and fields[0].startswith(PENDING_PREFIX):
-            rows[fields[0][len(PENDING_PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
+        if fields and fields[0].startswith(prefix):
+            rows[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
     return rows
 
 
@@ -508,62 +524,236 @@ def model_ports(lib_path):
     print(" ".join(found))
 
 
-def arcs(lib_path, bank_lib_path, timing_path, load, corner, pending_path):
+def index_points(lib_path, out_path):
+    """The slews and loads at which a model's tables hold values: each
+    clock's transition, each input's data transition and each output's
+    loads, the first of which is the port's own wire."""
     model = Model(lib_path)
-    bank = Model(bank_lib_path)
-    ports, clocks, sinks = read_routed(timing_path)
-    pending = {item: re.compile(re.escape(item).replace(r"\*", ".*") + "$")
-               for item in pending_arcs(pending_path) if item.startswith(f"{corner}/")}
-    used = set()
-    failures = 0
-    opened = 0
-    worst = 0.0
+    lines = []
+    for pin, pin_arcs in sorted(model.pins.items()):
+        tree = [a for a in pin_arcs if a["type"] == "max_clock_tree_path"]
+        if tree:
+            variables, indices, _ = tree[0]["tables"]["cell_rise"]
+            lines.append(f"clock {pin} " + " ".join(f"{v:g}" for v in indices["index_1"]))
+    for pin, pin_arcs in sorted(model.pins.items()):
+        checks = [a for a in pin_arcs if a["type"] in ("setup_rising", "hold_rising")]
+        delays = [a for a in pin_arcs if a["type"] == "rising_edge"]
+        if checks:
+            slews = set()
+            for arc in checks:
+                for variables, indices, _ in arc["tables"].values():
+                    if variables.get("variable_2") != "constrained_pin_transition":
+                        fail(f"{pin}: constraint table not indexed by the related and the constrained transition")
+                    slews.update(indices["index_2"])
+            lines.append(f"input {pin} {checks[0]['related']} " + " ".join(f"{v:g}" for v in sorted(slews)))
+        if delays:
+            loads = set()
+            firsts = set()
+            for arc in delays:
+                for name, (variables, indices, _) in arc["tables"].items():
+                    if name.startswith("cell_"):
+                        loads.update(indices["index_2"])
+                        firsts.add(indices["index_2"][0])
+            if len(firsts) != 1:
+                fail(f"{pin}: the delay tables start at different loads {sorted(firsts)}")
+            loads = {load for load in loads if within_limit(model, pin, load)}
+            lines.append(f"output {pin} {delays[0]['related']} {firsts.pop():g} " + " ".join(f"{v:g}" for v in sorted(loads)))
+    if not any(line.startswith("clock") for line in lines):
+        fail(f"no clock-tree arcs in {lib_path}")
+    with open(out_path, "w") as out:
+        out.write("\n".join(lines) + "\n")
 
-    def compare(what, model_value, routed):
-        nonlocal failures, opened, worst
+
+def within_limit(model, pin, load):
+    """A load index up to the output's max_capacitance. The model states
+    that limit, so the tables' points beyond it are outside its range and
+    are counted, not compared."""
+    limit = model.limits.get(pin)
+    return limit is None or load <= limit * (1 + 1e-6)
+
+
+def on_index(value, points):
+    return any(abs(value - point) <= 1e-3 * max(1.0, abs(point)) for point in points)
+
+
+# An arc is optimistic when it reads early for a late arc (setup, late clock
+# to output, the latest insertion) or late for an early one (hold, early
+# clock to output, the earliest insertion). A larger hold requirement is a
+# later data arrival at which the model still passes, so for hold the
+# model's value reads late when it is smaller than the routed one.
+OPTIMISTIC_WHEN_BELOW = {"setup": True, "hold": True, "late": True, "early": False, "max": True, "min": False}
+
+
+def compare_points(model, bank, records, clocks, sinks, places, prefix, pending, tolerance):
+    """Every measured point against the model's table: at the grid, only
+    points on the table's own index (a table that the writer pruned has
+    fewer); at a placement, the table's value there by interpolation."""
+    results = {}
+    covered = set()
+
+    def record(item, point, kind, model_value, routed):
         difference = model_value - routed
-        item = f"{corner}/" + "/".join(what.replace("clock to output ", "").replace("clock tree", "tree").split())
-        row = next((key for key, pattern in pending.items() if pattern.match(item)), None)
-        if abs(difference) <= ARC_TOLERANCE_PS:
-            verdict, note = "PASS", ""
-        elif row:
-            verdict, note = "OPEN", f", pending {PENDING_PREFIX}{row}"
-            used.add(row)
-        else:
-            verdict, note = "FAIL", ""
-        failures += verdict == "FAIL"
-        opened += verdict == "OPEN"
-        worst = max(worst, abs(difference))
-        print(f"{verdict}  {corner} {what}: model {model_value:.2f} ps, routed {routed:.2f} ps, "
-              f"difference {difference:+.2f} (tolerance {ARC_TOLERANCE_PS:.0f}){note}")
+        optimistic = difference < 0 if OPTIMISTIC_WHEN_BELOW[kind] else difference > 0
+        entry = results.setdefault(item, {"points": 0, "over": 0, "optimistic": 0, "worst": None})
+        entry["points"] += 1
+        if abs(difference) > tolerance:
+            entry["over"] += 1
+            entry["optimistic"] += optimistic
+        if entry["worst"] is None or abs(difference) > abs(entry["worst"][3]):
+            entry["worst"] = (point, model_value, routed, difference, optimistic)
 
-    conditions = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
-                  "constrained_pin_transition": 0.0, "total_output_net_capacitance": load}
-    for (port, kind, edge), (clock, routed) in sorted(ports.items()):
+    for entry in records:
+        port, clock, kind, edge, at = entry["port"], entry["clock"], entry["kind"], entry["edge"], entry["at"]
+        first, second = entry["first"], entry["second"]
         if kind in ("setup", "hold"):
-            arc = model.arcs(port, f"{kind}_rising", clock)
-            compare(f"{port} {kind} {edge}", lookup(arc["tables"][f"{edge}_constraint"], conditions), routed)
-        elif kind in ("plain max", "plain min"):
-            # A load index counts the port's own wire, which is the first
-            # point of each table, so the external load adds to it.
-            arc = model.arcs(port, "rising_edge", clock, early=kind.endswith("min"))
-            table = arc["tables"][f"cell_{edge}"]
-            own = table[1]["index_2"][0] if table[0].get("variable_2") == "total_output_net_capacitance" else 0.0
-            compare(f"{port} clock to output {'early' if kind.endswith('min') else 'late'} {edge}",
-                    lookup(table, {**conditions, "total_output_net_capacitance": own + load}), routed)
-    for clock in sorted({c for c, _ in clocks}):
-        measured = insertion(sinks, clocks, bank, clock, "plain")
+            table = model.arcs(port, f"{kind}_rising", clock)["tables"][f"{edge}_constraint"]
+            conditions = {"related_pin_transition": first, "constrained_pin_transition": second}
+            point = f"{at} clock slew {first:g}, data slew {second:g}"
+        else:
+            table = model.arcs(port, "rising_edge", clock, early=kind == "early")["tables"][f"cell_{edge}"]
+            conditions = {"input_net_transition": first, "total_output_net_capacitance": second}
+            point = f"{at} clock slew {first:g}, load {second:g}"
+        variables, indices, _ = table
+        if at == "grid":
+            wanted = [(indices["index_1"], conditions[variables["variable_1"]])]
+            if "variable_2" in variables:
+                wanted.append((indices["index_2"], conditions[variables["variable_2"]]))
+            if not all(on_index(value, points) for points, value in wanted):
+                continue
+            if kind not in ("setup", "hold") and not within_limit(model, port, second):
+                continue
+            covered.add((port, kind, edge, round(first, 3), round(second, 3)))
+        where = f"{port}/{at}" if at != "grid" else port
+        record(f"{prefix}{where}/{kind}/{edge}", point, kind, lookup(table, conditions), entry["routed"])
+
+    for (at, clock, slew), group in sorted(sinks.items()):
+        measured = insertion(group, clocks, bank, clock, "plain")
         for side, index in (("min", 0), ("max", 1)):
             arc = model.arcs(clock, f"{side}_clock_tree_path")
             for edge in ("rise", "fall"):
-                compare(f"{clock} {side} clock tree {edge}", lookup(arc["tables"][f"cell_{edge}"], conditions),
-                        measured[edge][index])
+                table = arc["tables"][f"cell_{edge}"]
+                if at == "grid":
+                    if not on_index(slew, table[1]["index_1"]):
+                        continue
+                    used = slew
+                    covered.add((clock, side, edge, round(slew, 3), None))
+                else:
+                    # An 'at' line holds the clock pin's slews: min and max
+                    # of the rise, then of the fall.
+                    used = places[at][(0 if edge == "rise" else 2) + index]
+                where = f"{clock}/{at}" if at != "grid" else clock
+                record(f"{prefix}{where}/{side}/tree/{edge}", f"{at} clock slew {used:g}", side,
+                       lookup(table, {"input_net_transition": used}), measured[edge][index])
+
+    # Every index point of every table must have been timed, so that a
+    # short or partial timing file cannot pass.
+    missing = []
+    beyond = set()
+    for pin, pin_arcs in sorted(model.pins.items()):
+        for arc in pin_arcs:
+            kinds = {"setup_rising": "setup", "hold_rising": "hold", "max_clock_tree_path": "max",
+                     "min_clock_tree_path": "min"}
+            kind = "early" if arc["type"] == "rising_edge" and arc["early"] else kinds.get(arc["type"], "late")
+            if arc["type"] not in kinds and arc["type"] != "rising_edge":
+                continue
+            for name, (variables, indices, _) in arc["tables"].items():
+                if not name.startswith(("cell_", "rise_constraint", "fall_constraint")):
+                    continue
+                edge = "rise" if "rise" in name else "fall"
+                seconds = indices.get("index_2", [None])
+                for first in indices["index_1"]:
+                    for second in seconds:
+                        if (variables.get("variable_2") == "total_output_net_capacitance"
+                                and not within_limit(model, pin, second)):
+                            beyond.add((pin, kind, edge, round(first, 3), round(second, 3)))
+                            continue
+                        key = (pin, kind, edge, round(first, 3), None if second is None else round(second, 3))
+                        if key not in covered:
+                            missing.append(key)
+    for key in missing[:5]:
+        print(f"FAIL  {prefix}{key[0]}/{key[1]}/{key[2]}: no routed timing at index point {key[3]:g}, {key[4]}")
+    if missing:
+        results["missing"] = len(missing)
+    results["beyond"] = len(beyond)
+    return results
+
+
+def judge(results, pending, key, label, tolerance, table_path=None):
+    """Verdicts per arc from its worst point: an arc over the budget fails,
+    unless it is pessimistic and a pending row names it. An optimistic arc
+    over the budget is a defect and fails even then."""
+    patterns = {item: re.compile(re.escape(item).replace(r"\*", ".*") + "$") for item in pending}
+    used = set()
+    failures = opened = optimistic = pessimistic = points = 0
+    worst = 0.0
+    lines = []
+    missing = results.pop("missing", 0)
+    beyond = results.pop("beyond", 0)
+    if missing:
+        failures += 1
+        print(f"FAIL  {missing} index points of the model's tables have no routed timing")
+    for item, entry in sorted(results.items()):
+        point, model_value, routed, difference, is_optimistic = entry["worst"]
+        points += entry["points"]
+        worst = max(worst, abs(difference))
+        lines.append([item, entry["points"], entry["over"], point, f"{model_value:.2f}", f"{routed:.2f}",
+                      f"{difference:+.2f}", "optimistic" if is_optimistic else "pessimistic"])
+        if not entry["over"]:
+            continue
+        row = next((key_ for key_, pattern in patterns.items() if pattern.match(item)), None)
+        optimistic += entry["optimistic"] > 0
+        pessimistic += entry["optimistic"] == 0
+        if entry["optimistic"]:
+            verdict, note = "FAIL", f", optimistic at {entry['optimistic']} points (a defect)"
+        elif row:
+            verdict, note = "OPEN", f", pessimistic, pending {key}{row}"
+            used.add(row)
+        else:
+            verdict, note = "FAIL", ", pessimistic"
+        failures += verdict == "FAIL"
+        opened += verdict == "OPEN"
+        print(f"{verdict}  {item}: {entry['over']} of {entry['points']} points over the budget, worst at {point}: "
+              f"model {model_value:.2f} ps, routed {routed:.2f} ps, difference {difference:+.2f} "
+              f"(tolerance {tolerance:.0f}){note}")
     for item in sorted(set(pending) - used):
         failures += 1
-        print(f"FAIL  pending row {PENDING_PREFIX}{item} holds no arc over the budget: remove it")
-    print(f"check-handoff arcs {corner}: {'FAIL' if failures else 'PASS'} ({failures} failed, {opened} pending, "
-          f"largest difference {worst:.2f} ps)")
+        print(f"FAIL  pending row {key}{item} holds no arc over the budget: remove it")
+    if table_path:
+        with open(table_path, "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["arc", "points", "over", "worst point", "model ps", "routed ps", "difference ps", "sense"])
+            writer.writerows(lines)
+    print(f"check-handoff {label}: {'FAIL' if failures else 'PASS'} ({failures} failed, {opened} pending, "
+          f"{len(results)} arcs at {points} points, over the budget {optimistic} optimistic and "
+          f"{pessimistic} pessimistic, largest difference {worst:.2f} ps; {beyond} table points above an "
+          f"output's max_capacitance not compared)")
     return 1 if failures else 0
+
+
+def arcs(lib_path, bank_lib_path, timing_path, corner, pending_path, table_path=None):
+    model = Model(lib_path)
+    bank = Model(bank_lib_path)
+    records, clocks, sinks, places = read_routed(timing_path)
+    pending = [item for item in pending_arcs(pending_path, PENDING_PREFIX) if item.startswith(f"{corner}/")]
+    results = compare_points(model, bank, records, clocks, sinks, places, f"{corner}/", pending, ARC_TOLERANCE_PS)
+    return judge(results, pending, PENDING_PREFIX, f"arcs {corner}", ARC_TOLERANCE_PS, table_path)
+
+
+BANK_PENDING_PREFIX = "handoff:bank-arcs:"
+
+
+def bank_arcs(lib_path, timing_path, part, corner, pending_path, table_path=None):
+    """The bank's view against the routed bank, with the flow's extraction
+    (part 'writer') or with sign-off's (part 'extraction')."""
+    model = Model(lib_path)
+    records, clocks, sinks, places = read_routed(timing_path)
+    counts = {at: sum(1 for entry in records if entry["at"] == at) for at in places if at != "grid"}
+    if len(counts) != 8 or len(set(counts.values())) != 1:
+        fail(f"{timing_path} holds {len(counts)} placements, 8 expected, with {sorted(set(counts.values()))} arcs")
+    prefix = f"{part}/{corner}/"
+    pending = [item for item in pending_arcs(pending_path, BANK_PENDING_PREFIX) if item.startswith(prefix)]
+    results = compare_points(model, None, records, clocks, sinks, places, prefix, pending, ARC_TOLERANCE_PS)
+    return judge(results, pending, BANK_PENDING_PREFIX, f"bank-arcs {part} {corner}", ARC_TOLERANCE_PS, table_path)
 
 
 # Check
@@ -626,7 +816,7 @@ def check(def_path, lef_path, pins_path):
 
 def main():
     if len(sys.argv) < 2:
-        fail("usage: views.py pins|lef|budgets|arcs|check ...")
+        fail("usage: views.py pins|lef|budgets|slacks|ports|points|arcs-sdc|arcs|bank-arcs|check ...")
     command, arguments = sys.argv[1], sys.argv[2:]
     if command == "pins" and len(arguments) == 2:
         write_pins(*arguments)
@@ -635,11 +825,14 @@ def main():
     elif command == "budgets" and len(arguments) == 5:
         out, report, bank, func, shift = arguments
         write_budgets(out, report, bank, [("func", func), ("shift", shift)])
-    elif command == "arcs" and len(arguments) == 6:
-        model, bank, timing, load, corner, pending = arguments
-        sys.exit(arcs(model, bank, timing, float(load), corner, pending))
+    elif command == "arcs" and len(arguments) in (5, 6):
+        sys.exit(arcs(*arguments))
+    elif command == "bank-arcs" and len(arguments) in (5, 6):
+        sys.exit(bank_arcs(*arguments))
     elif command == "slacks" and len(arguments) in (3, 4):
         sys.exit(slacks(arguments[0], arguments[1], float(arguments[2]), *arguments[3:]))
+    elif command == "points" and len(arguments) == 2:
+        index_points(*arguments)
     elif command == "ports" and len(arguments) == 1:
         model_ports(arguments[0])
     elif command == "arcs-sdc" and len(arguments) == 2:

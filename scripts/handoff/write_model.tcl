@@ -30,6 +30,12 @@ if {[info exists ::env(MODEL_SETTINGS)]} {
     eval $::env(MODEL_SETTINGS)
 }
 
+# Outputs hold only to 46.08 fF. Where a driver sits right at its port, with
+# under 0.09 fF before the wire's first resistor, sign-off's timer stops
+# counting the wire's shielding at 1000 times that cap, and at 92.16 fF it
+# reads up to 6.9 ps later than the model.
+set_max_capacitance 46.08 [current_design]
+
 # The model holds the tree's own delay, so the source latency stays out.
 set_clock_latency -source 0 [all_clocks]
 set out [setting MODEL_OUT]
