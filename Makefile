@@ -344,6 +344,128 @@ grid-currents-level:
 	  mv $(GRID_DIR)/$$config.tmp $(GRID_DIR)/$$config.txt; echo "grid-currents: $$config done"; \
 	done
 
+# First-order coupling bound of the released layouts. Each level is
+# extracted again from sign-off's layout with every coupling capacitance
+# kept, and each session times it at a factor of 1, which must give
+# sign-off's figures, and with late parasitics at twice the coupling and
+# early ones at none. The target fails where a session cannot measure, not
+# where the bound is short of zero.
+CB_DIR ?= build/coupling_bound
+# Sign-off's own SPEF must give its figures within the first tolerance.
+# Ours at factor 1 may differ by the second, since sign-off's extraction
+# drops part of the coupling that it grounds (3% of the top's capacitance),
+# where ours keeps all of it.
+CB_SESSION_TOLERANCE_PS ?= 0.2
+CB_TOLERANCE_PS ?= 1.0
+# Flat figures come from the project's flat timing, to 0.1 ps, in a
+# timer that differs from sign-off's by up to 1.2 ps at FF.
+CB_FLAT_TOLERANCE_PS ?= 1.5
+# A flat session reads one SPEF of the whole design for each side, merged
+# from the top's and eight copies of the bank's, since the timer keeps only
+# the last file read for each side once -max or -min is given. Flat
+# sessions take a few GB each and run one at a time, after the others.
+# They are left out of the default list for now: read from the merged file,
+# every top net that reaches a bank pin misses the bank's loads (9,176
+# drivers annotated in part), where reading with -path leaves none, and
+# the session stops there.
+CB_FLAT_SESSIONS ?= flat:func:SS:833 flat:func:FF:1000
+CB_SESSIONS ?= $(foreach level,pb_top pb_bank,$(level):func:SS:1000 $(level):func:SS:833 $(level):func:FF:1000 \
+  $(level):shift:FF:1000)
+CB_FLAT_SPEF ?= $(CB_DIR)/flat.spef
+CB_FLAT_SPEF_LATE ?= $(CB_DIR)/flat.x2.spef
+CB_FLAT_BANKS := 8
+CB_SPEF_pb_bank ?= $(CB_DIR)/pb_bank.spef
+CB_SPEF_pb_top ?= $(CB_DIR)/pb_top.spef
+# The timer's own -coupling_reduction_factor leaves a factor above 1 at 1,
+# so the late side reads a copy of the SPEF with the coupling doubled. A
+# factor here makes the sessions read the timer's factor instead.
+CB_LATE_FACTOR ?=
+CB_FLAT_REFERENCE_SS ?= build/flat_timing/func833-SS.tsv
+CB_FLAT_REFERENCE_FF ?= build/flat_timing/func-FF.tsv
+cb_libs = $(foreach lib,$(call kit_cell_libs,$(2)),$(if $(findstring _SEQ_,$(lib)),build/signoff/$(1)/liberty$(lib),$(lib))) \
+  $(or $(MACRO_LIBS_$(2)),$(ADDITIONAL_LIBS))
+cb_word = $(word $(2),$(subst :, ,$(1)))
+cb_name = $(call cb_word,$(1),1).$(call cb_word,$(1),2)-$(call cb_word,$(1),3)-$(call cb_word,$(1),4)
+cb_facts = $(if $(filter flat,$(call cb_word,$(1),1)),-,build/signoff/$(call cb_word,$(1),1)$(if $(filter 833,$(call cb_word,$(1),4)),_1200)/timing/$(call cb_word,$(1),2)/$(call cb_word,$(1),3)/sta.tsv)
+
+.PHONY: coupling-bound coupling-bound-session
+
+$(CB_DIR)/%.spef: build/signoff/%/layout/final.odb build/signoff/%/parasitics/SS.tcl scripts/coupling_extract.tcl
+	@mkdir -p $(CB_DIR)
+	CB_ODB=$< CB_SIGNOFF_SESSION=build/signoff/$*/parasitics/SS.tcl CB_SPEF=$@.partial \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/coupling_extract.tcl > $(CB_DIR)/$*.extract.log 2>&1 \
+	  || { tail -5 $(CB_DIR)/$*.extract.log; exit 1; }
+	mv $@.partial $@
+
+coupling-bound: $(CB_SPEF_pb_bank) $(CB_SPEF_pb_top)
+	@mkdir -p $(CB_DIR)/runs
+	rm -f $(CB_DIR)/runs/* $(CB_DIR)/coupling_bound.rst $(CB_DIR)/summary.txt
+	@for level in pb_bank pb_top; do \
+	  spef=$(CB_SPEF_pb_bank); [ $$level = pb_top ] && spef=$(CB_SPEF_pb_top); \
+	  $(PYTHON) scripts/coupling_bound.py spef --spef $$spef --signoff build/signoff/$$level/parasitics/SS.spef \
+	    --signoff-log build/signoff/$$level/parasitics/SS.log --scaled $(CB_DIR)/$$level.x2.spef \
+	    --nets $(CB_DIR)/$$level.nets.tsv --kinds $(CB_DIR)/$$level.kinds.tsv & \
+	done; \
+	status=0; for job in 1 2; do wait -n || status=1; done; exit $$status
+ifneq ($(filter flat:%,$(CB_SESSIONS)),)
+	@rm -f $(CB_FLAT_SPEF) $(CB_FLAT_SPEF_LATE); \
+	$(PYTHON) scripts/coupling_bound.py merge --top $(CB_SPEF_pb_top) --bank $(CB_SPEF_pb_bank) \
+	  --expect $(CB_FLAT_BANKS) --output $(CB_FLAT_SPEF) & \
+	$(PYTHON) scripts/coupling_bound.py merge --top $(CB_DIR)/pb_top.x2.spef --bank $(CB_DIR)/pb_bank.x2.spef \
+	  --expect $(CB_FLAT_BANKS) --output $(CB_FLAT_SPEF_LATE) & \
+	status=0; for job in 1 2; do wait -n || status=1; done; exit $$status
+endif
+	@echo $(filter-out flat:%,$(CB_SESSIONS)) | tr ' ' '\n' | xargs -P 2 -I {} bash -c \
+	  'level=$$(echo {} | cut -d: -f1); $(MAKE) --no-print-directory LEVEL=$$([ $$level = pb_top ] && echo pb_top || echo pb_bank) \
+	    coupling-bound-session CB_RUN={}'
+	@for run in $(filter flat:%,$(CB_SESSIONS)); do \
+	  $(MAKE) --no-print-directory LEVEL=pb_bank coupling-bound-session CB_RUN=$$run || exit 1; \
+	done
+	$(PYTHON) scripts/coupling_bound.py report --runs $(CB_DIR)/runs \
+	  --tolerance $(CB_TOLERANCE_PS) --session-tolerance $(CB_SESSION_TOLERANCE_PS) --flat-tolerance $(CB_FLAT_TOLERANCE_PS) \
+	  $(foreach run,$(CB_SESSIONS),--session $(call cb_name,$(run))=$(call cb_word,$(run),1)=$(call cb_facts,$(run))) \
+	  $(foreach level,pb_bank pb_top,--level $(level)=$(CB_SPEF_$(level))=build/signoff/$(level)/parasitics/SS.spef=$(CB_DIR)/$(level).kinds.tsv=$(CB_DIR)/$(level).nets.tsv=build/$(level)/results/6_final.def) \
+	  --output $(CB_DIR)/coupling_bound.rst --summary $(CB_DIR)/summary.txt
+	@cat $(CB_DIR)/summary.txt
+
+# One session (level:mode:corner:grade); the 1.2 GHz grade is clk at 833 ps.
+coupling-bound-session:
+	@IFS=: read level mode corner grade <<< '$(CB_RUN)'; \
+	name=$$level.$$mode-$$corner-$$grade; log=$(CB_DIR)/runs/$$name.log; \
+	config=$$level; [ $$grade = 833 ] && config=$${level}_1200; \
+	libs='$(call cb_libs,$(LEVEL),FF)'; [ $$corner = SS ] && libs='$(call cb_libs,$(LEVEL),SS)'; \
+	[ $$corner = SS ] || [ $$corner = FF ] || { echo "coupling-bound: no corner $$corner"; exit 1; }; \
+	if [ $$level = flat ]; then \
+	  [ "$(LEVEL)" = pb_bank ] || { echo "coupling-bound: flat sessions take the bank's libraries"; exit 1; }; \
+	  [ $$mode = func ] || { echo "coupling-bound: flat sessions have flat figures of the functional mode only"; exit 1; }; \
+	  libs="$$libs views/pvt_sensor/pvt_sensor_$$([ $$corner = SS ] && echo slow || echo fast).lib"; \
+	  reference_file=$(CB_FLAT_REFERENCE_FF); [ $$corner = SS ] && reference_file=$(CB_FLAT_REFERENCE_SS); \
+	  reference=$$(awk -F'\t' '{ print $$4 }' $$reference_file 2>/dev/null); \
+	  [ -n "$$reference" ] || { echo "coupling-bound: no flat figure in $$reference_file"; exit 1; }; \
+	  export CB_TOP_NETLIST=build/pb_top/results/6_final.v CB_BANK_NETLIST=build/pb_bank/results/6_final.v \
+	    CB_BANK_SDC=scripts/flat_timing.sdc CB_BANK_SIGNOFF_SPEF=build/signoff/pb_bank/parasitics/$$corner.spef; \
+	  signoff_spef=build/signoff/pb_top/parasitics/$$corner.spef; \
+	  spef=$(CB_FLAT_SPEF); late=$(CB_FLAT_SPEF_LATE); groups='$(CYCLE_PORT_GROUPS_pb_top)'; \
+	  session_tolerance=$(CB_FLAT_TOLERANCE_PS); \
+	else \
+	  [ $$level = $(LEVEL) ] || { echo "coupling-bound: $$level session under LEVEL=$(LEVEL)"; exit 1; }; \
+	  reference=build/signoff/$$config/timing/$$mode/$$corner/sta.tsv; \
+	  export CB_ODB=build/signoff/$$level/layout/final.odb; \
+	  signoff_spef=build/signoff/$$level/parasitics/$$corner.spef; \
+	  spef=$(CB_SPEF_$(LEVEL)); late=$(CB_DIR)/$(LEVEL).x2.spef; groups='$(CYCLE_PORT_GROUPS_$(LEVEL))'; \
+	  session_tolerance=$(CB_SESSION_TOLERANCE_PS); \
+	fi; \
+	CLK_PERIOD_PS=$$grade CB_LEVEL=$$level CB_MODE=$$mode CB_CORNER=$$corner CB_OUT=$(CB_DIR)/runs/$$name \
+	  CB_LIBS="$$libs" CB_SDC=flow/$$([ $$level = flat ] && echo pb_top || echo $$level)/$$([ $$level = flat ] && echo pb_top || echo $$level)_$$mode.sdc \
+	  CB_SPEF=$$spef CB_SPEF_LATE=$$late CB_SIGNOFF_SPEF=$$signoff_spef CB_REFERENCE=$$reference \
+	  CB_TOLERANCE_PS=$(CB_TOLERANCE_PS) CB_SESSION_TOLERANCE_PS=$$session_tolerance \
+	  CB_PORT_GROUPS="$$groups" CB_LATE_FACTOR='$(CB_LATE_FACTOR)' \
+	  CB_CLASSIFY="$(PYTHON) scripts/coupling_bound.py classify --level $$level" \
+	  $(if $(wildcard /usr/bin/time),/usr/bin/time -f '%e s %M kB' -o $(CB_DIR)/runs/$$name.time) \
+	  $$([ $$level = flat ] && echo $(STA) || echo $(OPENROAD)) -no_init -no_splash -threads 4 -exit scripts/coupling_bound.tcl > $$log 2>&1 \
+	  && grep '^coupling_bound: done' $$log \
+	  || { grep -E '^(coupling_bound|\[ERROR)' $$log; echo "coupling-bound: $$name failed, see $$log"; exit 1; }
+
 # CI: sign-off's own checks of both levels at both grades (1.0 GHz under
 # pb_bank and pb_top, 1.2 GHz under pb_bank_1200 and pb_top_1200) and their
 # early checks (the bank on its placed DEF, the top on its synthesized
@@ -391,7 +513,7 @@ ci-equivalence:
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
   LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets LEVEL=pb_bank/cell-kinds LEVEL=pb_top/cell-kinds \
-  scan-shift scan-paths flat-timing reset-check power-corners sensor-timing grid-currents
+  scan-shift scan-paths flat-timing reset-check power-corners sensor-timing grid-currents coupling-bound
 
 .PHONY: signoff signoff-checks
 signoff:
