@@ -129,9 +129,13 @@ export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/post_route.tcl
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 22
 # On the routed layout of the 833 ps flow (run g02) sign-off read the port
-# inputs' hold up to 11 ps below the flow's own extraction, so the routed
-# repair pads them to 16 ps.
-export ROUTED_HOLD_MARGIN = 16
+# inputs' hold up to 11 ps below the flow's own extraction, and on the top
+# of run g05 built on the new bank views, 18.4 ps (reg_addr[7] at -2.4 ps
+# after the repair had padded it to 16 ps), so the routed repair pads them
+# to 20 ps. It leaves reg_addr[2] at 7.0 ps in its own extraction, since
+# the register port's setup at 833 ps is inside the setup margin there
+# (run record g05).
+export ROUTED_HOLD_MARGIN = 20
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Final report, with the drop of both supplies
