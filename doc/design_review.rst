@@ -399,3 +399,96 @@ reason, from run record g01.
        rails' run to a strap in the strip (M5 carried 15% of its tracks in
        signals), and the M7 straps over the banks from 5.4 to 2.7 um.
      - the ir check of ``pb_top`` and ``pb_top_1200``
+
+Release 1.2.2 asks what sign-off does not look at. Its analyses and the
+changes that they forced have rows of their own (VR1 to VR7), from run
+record g05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - VR1
+     - The bank's timing views were written from the layout flow's own
+       extraction, while sign-off and the chip read sign-off's. Compared at
+       every table point with the routed bank on sign-off's parasitics,
+       2,007 arcs at SS (149 at TT, 223 at FF) lay more than 2 ps on the
+       optimistic side, up to 8.4 ps, and ``bw_valid``'s hold 3.5 ps short
+       at the placements.
+     - serious
+     - The abstract stage extracts the routed level as sign-off does (the
+       kit's rules, sign-off's via resistances, OpenROAD's extractor), and
+       its SPEF equals sign-off's but for the date line. The views are
+       written from it with a gate's inputs taken one by one. The top was
+       built again on the new views and signed off at both grades.
+     - ``make check-handoff`` (bank arcs, parts writer and extraction);
+       the top's sign-off under ``pb_top`` and ``pb_top_1200``
+   * - VR2
+     - The arc check compared each model arc at one point (no input slew,
+       the first load), and judged a difference over 2 ps without its
+       sense. At the last load index (92.16 fF) 82 ``rd0_data`` late arcs
+       read up to 6.1 ps early. Where a driver sits right at its port,
+       sign-off's timer stops counting the wire's shielding once the load
+       passes 1,000 times the capacitance before the wire's first resistor
+       (82.4 fF for ``rd0_data[201]``), and the model writer does not.
+     - serious
+     - The check times every index point of every arc's tables and the
+       slews and loads of the eight bank placements, and calls an arc
+       optimistic or pessimistic by its kind. An optimistic arc over the
+       budget fails even with a pending row. The top's models and the
+       bank's views state a max_capacitance of 46.08 fF on every output,
+       and the table points above it are counted and not compared.
+     - ``make check-handoff`` (arcs of both levels); seen to fail on an
+       interior table value and on a fast-view early arc 3 ps later
+   * - VR3
+     - Sign-off's SPEF grounds coupling capacitance under 0.1 fF, and every
+       timing figure counts coupling as grounded, so no figure includes a
+       neighbour switching. The strip's long parallel buses are where this
+       moves a path most.
+     - serious
+     - ``make coupling-bound`` extracts each level with no coupling
+       threshold and times it with every coupling capacitance doubled on
+       late paths and removed on early ones. Launch and capture branches
+       of the clock take opposite factors, and the common path's
+       pessimism is still removed.
+     - ``make coupling-bound`` in ``make signoff``
+   * - VR4
+     - A bound that the factors did not reach, or a SPEF without coupling,
+       would give sign-off's figures and read as a pass.
+     - minor
+     - The target fails where the factor-1 session differs from sign-off,
+       where the factor of 2 moves no delay, and on a SPEF without coupling
+       or a missing report section.
+     - seen to fail on each of these (run record g05)
+   * - VR5
+     - SS, TT and FF share one nominal extraction, so ``corners`` passing
+       reads like RC corners that the kit does not have.
+     - minor
+     - The integration notes and the README say so, with the three SPEFs'
+       sums, and say that the coupling bound does not stand in for RC
+       corners.
+     - the integration notes, section What sign-off does not check
+   * - VR6
+     - Sign-off writes the grid's currents but judges only the drop, and
+       the kit states no current density limit.
+     - minor
+     - ``make grid-currents`` gives the largest current per um of width and
+       per cut, for the chip team to hold against its foundry's limits.
+     - ``make grid-currents`` in ``make signoff``
+   * - VR7
+     - The top built on the new bank views read the register port's input
+       hold at FF 2.4 ps short in sign-off (``reg_addr[7]``, g05b), where
+       the routed repair had padded it to its 16 ps margin on the layout
+       tool's own extraction.
+     - serious
+     - The routed repair pads port inputs to 20 ps. ``reg_addr[2]`` then
+       stays 0.17 ps short (g05c): the repair reads it at +7.0 ps and adds
+       no buffer, since the register port's setup at 833 ps is inside its
+       setup margin. Open: an ECO on the routed top against sign-off's
+       parasitics.
+     - the slack check of ``pb_top`` and ``pb_top_1200``

@@ -9,19 +9,22 @@ faster grade of the same layout, 1.2 GHz, and on the sensor's 50 MHz
 through its bumps, routes to pins on three edges and times it with the
 Liberty models or flat with the netlists and parasitics of the hand-off.
 
-Every figure below names its run. Release 1.2 laid out both levels again
-for the 1.2 GHz grade (833 ps), which the same layouts also sign off at
-1.0 GHz (run records g01 and g02). g03 is the run of ``make record`` on
-them, with sign-off of both grades, every project check and the hand-off.
-The release run of 1.2, s10, built the same layouts from a clean checkout
-(routed DEFs ``e127dad56ebb1efbfc926842eea2d28f`` for the bank and
-``dad39627a5050c36cdb974b77e8e3638`` for the top) and gave every sign-off
-figure of g03. Release 1.2.1 keeps these layouts and mends the hand-off and
-these notes. g04 is the working checkout's build of 1.2.1 with the analyses
-that 1.2 lacked (port windows, hold buffers, leakage at every corner and the
-sensor interface), on the same DEFs (run record g04). The README gives the
-release run of 1.2.1 and its results. Figures of release 1.1 come from h8
-and s09.
+Every figure below names its run. Release 1.2 laid out both levels for the
+1.2 GHz grade (833 ps), which the same layouts also sign off at 1.0 GHz
+(run records g01 and g02). g03 is the run of ``make record`` on them, and
+the release runs of 1.2 and 1.2.1, s10 and s11, built the same layouts from
+clean checkouts (routed DEFs ``e127dad56ebb1efbfc926842eea2d28f`` for the
+bank and ``dad39627a5050c36cdb974b77e8e3638`` for the top). g04 is the
+working checkout's analyses of them for 1.2.1. Figures of release 1.1 come
+from h8 and s09.
+
+Release 1.2.2 writes the bank's timing views from an extraction equal to
+sign-off's, which lays out the top again on the same bank (run record
+g05). The first top on the new views, g05a, signed off at both grades. The
+top that the working checkout now builds, g05c, misses hold at FF by
+0.17 ps at one register port input, so the top's figures below are still
+those of 1.2.1's layouts until the release run of 1.2.2. The sections on
+what sign-off does not check and on the models' range are new in 1.2.2.
 
 Outline and placement
 ---------------------
@@ -760,51 +763,68 @@ FF in 1.1 (rising edge, h8). They were not read again on the layouts of
 on the period, so the same models serve both grades.
 
 Inside the models each bank is its own view (``lib/pb_bank_*.lib``, the
-views that the top's sign-off read). These were written by the layout tool
-from the bank's routed layout with the layout flow's own extraction, not
-sign-off's, each corner in a session of its own.
-Flat timing with sign-off's parasitics of both levels (``make flat-timing``)
-gave +188.8 ps of setup at SS at 1.0 GHz, +21.8 ps at 833 ps and +5.1 ps of
-hold at FF on the layouts of g03, against +189.3, +22.3 and +3.9 ps through
-the bank views (+57.7 ps of setup and +3.0 ps of hold flat in 1.1, h8).
+views that the top's sign-off reads), written by the layout tool from the
+routed bank, each corner in a session of its own. Up to release 1.2.1 the
+views came from the layout flow's own extraction, and against sign-off's
+parasitics 2,007 of their arcs at SS lay more than 2 ps on the optimistic
+side, up to 8.4 ps (run record g05). From 1.2.2 on they are written from
+an extraction equal to sign-off's (the kit's rules file, sign-off's via
+resistances and its coupling threshold, in OpenROAD), with a gate's
+inputs taken one by one, and the top is laid out again on them. On the
+layouts of 1.2.1, flat timing with sign-off's parasitics of both levels
+(``make flat-timing``) gave +188.8 ps of setup at SS at 1.0 GHz, +21.8 ps
+at 833 ps and +5.1 ps of hold at FF (g03), against +189.3, +22.3 and
++3.9 ps through the bank views. On the first top built on the new views
+(g05a) it gave +188.1, +21.1 and +3.1 ps, against +188.3, +21.3 and
++4.3 ps.
 
-``make check-handoff`` holds every arc of the SS, TT and FF models (28,980
-in all at 2,413 ports: setup, hold, clock to output early and late, and the
-clock-tree arcs) against the routed top, timed in OpenSTA from the
-hand-off's netlist, SPEF, SDC and bank views at the model's own conditions:
-no input slew, no external load, no uncertainty. The budget of 2 ps was
-set from what the model's storage can change (table values rounded to
-0.01 ps, interpolation of the bank's clock-tree tables between slew points)
-and 1 ps for the model writer's own delay calculation. It was written
-after a first look at the setup and hold arcs of three ports and before the
-whole sample was measured. On the layouts of release 1.2 with the models of
-1.2.1 (g04), 28,959 of 28,980 arcs at 2,415 ports agree within 2 ps, and
-the worst arc lies 3.21 ps above the routed top at SS, 2.34 ps at TT and
-1.40 ps at FF. The other 21, all late clock-to-output arcs of scan outputs
-and all on the pessimistic side, stand in ``signoff/pending``:
+From 1.2.2 on every output of the top's models holds to 46.08 fF and every
+output of the bank's views to 44 fF (``max_capacitance``). Where a driver
+sits right at its pin, with under 0.1 fF before the wire's first resistor,
+sign-off's timer drops the wire's shielding once the load reaches 1,000
+times that capacitance, and its delay steps up there while the model's
+does not: ``rd0_data[201]`` reads 6.1 ps later than the model at 92.16 fF.
+46.08 fF is a load index of every output table of the top's models but
+four, which interpolate within 0.9 ps up to it. The bank's largest step
+that exceeds the budget comes at 44.8 fF (``bd_data[459]`` and
+``bd_data[494]``), and the top loads a bank output with 41.1 fF at most.
+The bank's views keep fewer load points than the top's models, so below
+the limit they interpolate, and the check holds them at the loads that the
+top presents.
 
-.. list-table::
-   :header-rows: 1
+``make check-handoff`` holds every arc of the SS, TT and FF models against
+the routed top, timed in OpenSTA from the hand-off's netlist, SPEF, SDC and
+bank views with no uncertainty, at every index point of every arc's tables
+up to the output's limit: setup and hold at the 8 by 8 points of clock and
+data slew, clock to output at each clock slew of its table and each load
+(the first being the port's own wire), and the clock-tree arcs at their 8
+slews. It holds the bank's views the same way against the routed bank,
+once with the abstract's extraction from which they are written and once
+with the hand-off's SPEF, and also at the slews and loads that the top
+presents at each of the eight placements. An arc over the budget of 2 ps
+is optimistic where a late arc reads early or an early or hold arc reads
+late, and fails the check even with a pending row. The budget was set from
+what the model's storage can change (table values rounded to 0.01 ps,
+interpolation of the bank's clock-tree tables between slew points) and
+1 ps for the model writer's own delay calculation. It was written after a
+first look at the setup and hold arcs of three ports and before the whole
+sample was measured.
 
-   * - Arcs
-     - Model against routed
-     - Cause
-   * - ``scan_out[21]`` to ``scan_out[30]`` and ``scan_out[39]``, late
-       clock to output
-     - +2.01 to +3.21 ps at SS, +2.00 to +2.34 ps at TT (28, 36 and 39)
-     - the model writer adds 0.18 to 2.71 ps to its own path arrival in
-       every late clock-to-output arc (mean 0.64 ps at SS), the same at
-       every table point, and no setting given to it moves this. The rest,
-       0.21 to 0.85 ps, is the writer's slower timing of the long repeater
-       chains across the top (``BUFx3`` stages at 90 to 140 ps slew)
-
-The early clock-to-output arcs equal the path within 0.01 ps, so only the
-late arcs carry this margin. In release 1.2 the hold arcs of ``hd0_ready``
-and ``hd1_ready`` also lay up to 5.79 ps above the routed top. The model
-writer timed the inputs of a gate that carry one signal as switching
-together, which made one AO32x1 on their shortest path 4.8 ps faster early
-than sign-off's timer does. The models of 1.2.1 take the inputs one by one,
-and these arcs now agree within -0.05 to +0.16 ps.
+On the first top built on the new views (g05a, the bank's outputs then at
+46.08 fF) no arc of the top's models was optimistic beyond the budget at
+any corner, and the bank's two parts gave the same figures. One bank arc
+was: ``bd_data[494]``'s late fall read 2.00 ps early at TT and 2.07 ps at
+FF at 46.08 fF, above its step at 44.8 fF, which the bank's limit of 44 fF
+now keeps out of the views' range. The pessimistic arcs over the budget
+stand in ``signoff/pending`` once the release's layout is fixed. In 1.2.1
+they were the late clock-to-output arcs of ``scan_out[21]`` to
+``scan_out[30]`` and ``scan_out[39]``, up to 3.21 ps above the routed top at
+SS: the model writer adds 0.18 to 2.71 ps to its own path arrival in every
+late clock-to-output arc (mean 0.64 ps at SS), the same at every table
+point, and no setting given to it moves this. The rest, 0.21 to 0.85 ps, is
+the writer's slower timing of the long repeater chains across the top
+(``BUFx3`` stages at 90 to 140 ps slew). The early clock-to-output arcs
+equal the path within 0.01 ps below the step.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. Each has
 one Liberty view, at a typical corner (0.7 V, 25 C), which the flow uses at
@@ -818,6 +838,279 @@ specification's section Sensor views lists, and its power is an assumed
 
 For chip sign-off, the SRAM and sensor cells must be replaced by the real
 macros' layouts and views, and the block timed again with them.
+
+What sign-off does not check
+----------------------------
+
+Sign-off judges the block within the scope that its report states. This
+section lists what lies outside it: the checks that the report marks as
+not applicable, the checks whose scope it narrows, and the analyses that a
+chip team expects of a hard macro and that this project does not make, each
+with its reason and with what stands in. A chip team should plan its own
+runs for every row whose last column says nothing stands in.
+
+Checks that do not apply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a release run sign-off marks these checks as not applicable, with the
+reason that its report gives (``report.json`` of s11 and g05a). No other check and
+no item within a check has a status other than pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Configurations
+     - Reason in the report
+   * - ``frozen``
+     - all four
+     - the configuration freezes nothing
+   * - ``antenna``
+     - all four
+     - the kit has no antenna rules
+   * - ``rebuilt``
+     - all four
+     - no ``[[rebuilt]]`` view is listed
+   * - ``levels``
+     - ``pb_bank``, ``pb_bank_1200``
+     - no macro is a hardened block with a gds and no netlist
+   * - ``goals``
+     - ``pb_bank``, ``pb_bank_1200``
+     - no ``[[goal]]`` has a bound
+   * - ``faults``
+     - all four
+     - no ``[[fault]]`` is listed for this run
+
+``record`` is also not applicable in a run made with ``--record`` (as
+``make record`` does), which writes the figures to ``runs/signoff.csv``
+instead of comparing them. At the top, ``levels`` reads the bank's report
+and ``goals`` holds the workload's throughput and latency and the die area
+to their bounds, so both pass there.
+
+The kit has no antenna rules: no LEF of the platform, its technology LEF
+``asap7_tech_1x_201209.lef`` included, holds an ``ANTENNA`` statement, and
+the contents of the kit's design rule manual (``asap7_drm_201207a.pdf``)
+list physical rules only (sections 3.1 to 3.19). Nothing stands in, so the
+chip's own antenna check must cover the block's GDS.
+
+Checks with a narrower scope
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What its report leaves out
+   * - ``drc``
+     - The deck runs on a sample of windows (42 of the bank's 208 and 526
+       of the top's 2,627). Markers in rules that stock blocks break too
+       are counted and not judged. The SRAMs and the sensor are taken as
+       their LEF pins.
+   * - ``lvs``
+     - ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the
+       cells' pins and no device is extracted. At the top the banks are
+       traced to their pins and not checked inside.
+   * - ``corners``
+     - One set of RC rules serves every corner (see RC corners below), so
+       the check's slow and fast corners differ in their libraries only.
+   * - ``electrical``
+     - Neither Liberty nor the SDC limits fanout.
+   * - ``equiv``, ``rtl``
+     - Compared with ``scan_en`` at 0 and without the ``scan_out`` ports.
+   * - ``slack``
+     - Paths through the SRAMs are estimates, since their view is typical
+       only. The top times the banks and the sensor through their Liberty
+       views; ``make flat-timing`` times them flat.
+   * - ``exceptions`` (top)
+     - The scan ports' multicycle paths in ``flow/pb_top/pb_top_func.sdc``
+       are not proved by sign-off. ``make scan-paths`` proves the structure
+       that they rely on (section Scan).
+   * - ``power``, ``ir``
+     - Activity comes from a simulation without cell delays, so glitch
+       power is left out. The SRAMs' and the sensor's power is assumed, and
+       the drop is static, with ideal supplies at the bump sites (top) or
+       at the bank's pin shapes.
+
+Analyses that the project does not make
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Why it is not made
+     - What stands in
+   * - RC corners
+     - the kit has one set of extraction rules
+     - nothing. The 5% derates on net delays cover on-chip variation only,
+       and the coupling bound does not stand in for RC corners.
+   * - crosstalk delay and noise
+     - the timer has no crosstalk analysis
+     - ``make coupling-bound``, a first-order bound on coupling delay; no
+       noise (glitch) analysis
+   * - signal electromigration
+     - no tool here checks the currents of signal nets, and the kit states
+       no limit
+     - nothing
+   * - electromigration of the grid
+     - the kit states no current density limit
+     - ``make grid-currents`` gives the grid's currents, without a limit
+   * - dynamic drop
+     - the drop solver is static only
+     - sign-off's static drop at the workload's average power
+   * - SRAM and sensor timing at each corner
+     - the SRAMs have one typical view, and the sensor's sheet gives one
+       timing figure
+     - 10% derates on the SRAMs' delays and checks, and the sheet's 3 ns
+       at SS
+   * - derates by depth or distance
+     - the kit's Liberty has no tables for them
+     - flat 5% derates and the clock uncertainty
+
+RC corners
+  SS, TT and FF share one extraction. Sign-off extracts each level once
+  with the platform's ``rcx_patterns.rules`` and writes the same file for
+  the three corners, so the three SPEFs of a configuration have one MD5,
+  and the hand-off's three SPEFs of a level do too. The rules file holds a
+  single density model, OpenROAD's ``get_model_corners`` finds no named
+  corner in it, the platform's ``config.mk`` names no other rules file, and
+  its ``setRC.tcl`` gives one resistance and capacitance per layer. The kit
+  thus offers no minimum or maximum RC, and ``corners`` passing means the
+  library corners only. The wire capacitance is the same at every corner
+  (81.73 pF in the bank and 404.02 pF at the top in g03, 405.52 pF on the
+  top of g05a).
+
+Crosstalk
+  Sign-off's extraction keeps coupling capacitance above 0.1 fF as
+  coupling and grounds the rest, and its timer counts each coupling
+  capacitor as grounded, so no timing figure in these notes includes a
+  delay change from a switching neighbour. OpenSTA 3.1.0 lists no crosstalk
+  delay or noise command. Section Coupling bound gives a first-order bound.
+
+Signal electromigration
+  The installed OpenROAD lists no command that checks the currents of
+  signal nets, and the kit states no limit. No LEF of the platform holds
+  ``DCCURRENTDENSITY`` or ``ACCURRENTDENSITY``, none of the 106 Liberty
+  files in ``lib/NLDM`` (the SRAMs' included) has an electromigration group
+  or ``em_max_toggle_rate``, and the design rule manual has no such section.
+  No figure was made.
+
+Dynamic drop
+  OpenROAD's ``analyze_power_grid`` solves the grid for average currents,
+  and none of its options takes a time step, a waveform or a vector. The
+  static drop of sign-off's ``ir`` check stands in (section Supplies and
+  bumps). Supply noise from simultaneous switching, and the decoupling that
+  would meet it, are not analysed.
+
+One-corner views of the SRAMs and the sensor
+  The SRAMs' Liberty (the platform's ``fakeram_256x128.lib`` and
+  ``fakeram_256x64.lib``) has one operating condition, ``tt_1.0_25.0``,
+  which sign-off reads at SS, TT and FF alike. The bank's SDCs and
+  ``scripts/flat_timing.sdc`` give the SRAMs 10% derates (0.90 early and
+  1.10 late on their delays, 1.10 on their setup and hold) instead of the
+  logic's 5%. The sensor has three views, but only its size, its clock and
+  the 3 ns code timing at SS come from the analog sheet. Section What the
+  models rest on gives the rest.
+
+Derates without depth or distance
+  The SDCs set flat derates: the bank 0.95 early and 1.05 late, which
+  OpenSTA applies to cell and net delays alike, and the top 0.95 and 1.05
+  on cell and net delays. None of the kit's Liberty files holds
+  ``ocv_derate`` or ``ocv_sigma`` tables, and the platform holds no AOCV
+  tables. The flat 5% and the clock uncertainty (30 ps for setup, 10 ps for
+  hold) stand in.
+
+Currents in the supply grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``ir`` check writes the current of every resistor of each supply
+net (``ir/NET.current.csv``) but judges only the drop. ``make grid-currents``
+reads these files with the strap widths of the routed DEF's special nets
+and the macros' LEF pins, and writes the largest current per um of width
+on each layer and per cut of each via layer to ``build/grid_currents/``.
+The solver splits a wide strap into lanes and writes each current without
+its direction, so the script adds the lanes' currents through each
+cross-section of a strap. That bounds the strap's current from above and
+is exact where the lanes flow the same way. The target fails on a missing
+or unreadable file and where the largest current differs from the one that
+the solver's log gives.
+
+The currents come from the workload's average power at TT, 0.7 V and
+25 C. The kit states no current density limit for any layer or via, so the
+figures are given without one, and the chip team should hold them against
+its foundry's limits at its own temperature. The largest current per um of
+width, the worse of ``VDD`` and ``VSS`` (g05a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer and shape
+     - Width (um)
+     - 1.0 GHz (mA/um)
+     - 1.2 GHz (mA/um)
+   * - top
+     - M1 rails
+     - 0.018
+     - 0.76
+     - 0.91
+   * - top
+     - M2 rails
+     - 0.018
+     - 1.21
+     - 1.45
+   * - top
+     - M5 straps
+     - 0.120
+     - 1.28
+     - 1.52
+   * - top
+     - M6 supply pins of the banks
+     - 0.288
+     - 9.98
+     - 11.93
+   * - top
+     - M7 straps
+     - 0.544
+     - 4.03
+     - 4.82
+   * - top
+     - M8 straps
+     - 1.6
+     - 1.57
+     - 1.88
+   * - top
+     - M9 straps
+     - 1.6
+     - 3.44
+     - 4.11
+   * - bank
+     - M1 rails
+     - 0.018
+     - 0.76
+     - 0.91
+   * - bank
+     - M2 rails
+     - 0.018
+     - 1.02
+     - 1.23
+   * - bank
+     - M4 supply pins of the SRAMs
+     - 0.096
+     - 1.45
+     - 1.74
+   * - bank
+     - M5 straps
+     - 0.120
+     - 2.32
+     - 2.77
+
+The banks' M6 supply stripes carry the densest current, 2.87 mA in
+0.288 um at 1.0 GHz, beside the top's M6 to M7 vias on them. Only the top's
+analysis sees it, since the bank's own analysis takes those stripes as its
+ideal sources. The largest current per cut is 0.31 mA in the bank's M5 to
+M6 vias at 1.2 GHz, and ``VDD_SENSOR`` stays under 0.6 mA/um on every
+layer.
 
 Hand-off views
 --------------
