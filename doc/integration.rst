@@ -1020,6 +1020,81 @@ Derates without depth or distance
   tables. The flat 5% and the clock uncertainty (30 ps for setup, 10 ps for
   hold) stand in.
 
+Coupling bound
+~~~~~~~~~~~~~~
+
+``make coupling-bound`` gives a first-order bound on what coupling could do
+to the layouts. It is not a crosstalk analysis with timing windows, and it
+stands on the one nominal extraction. Each level is extracted again from
+sign-off's layout with sign-off's rules file and via resistances and no
+coupling threshold. Each session then times it with late parasitics at
+twice every coupling capacitance (each neighbour switching against the
+victim) and early parasitics at none (each neighbour switching with it), so
+that the launch and capture branches of a clock take opposite factors while
+the common path's pessimism is still removed. At a factor of 1 the sessions
+must give sign-off's figures. The port budgets count from a register clock
+pin that the SDC picks with sign-off's parasitics, and that pin's arrival
+then moves with the factor like any other clock pin, so an input's setup
+at the bound already pays for its reference's later clock.
+
+On the layouts of 1.2.1 (run cb_rel, run record g05) sign-off's SPEF had
+grounded 1.6% of the bank's coupling (867 of 55,492 fF) and 9.9% of the
+top's (25,259 of 254,801 fF), and at a factor of 1 the sessions gave
+sign-off's worst slacks within 0.36 ps. Worst slack per level in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Factor 1
+     - Bound
+   * - bank
+     - setup at SS, 1.0 GHz
+     - +29.5
+     - -40.6
+   * - bank
+     - setup at SS, 833 ps
+     - +12.5
+     - -113.7
+   * - bank
+     - hold at FF, both modes
+     - +5.5
+     - -29.9
+   * - top
+     - setup at SS, 1.0 GHz
+     - +189.6
+     - -102.9
+   * - top
+     - setup at SS, 833 ps
+     - +22.6
+     - -269.9
+   * - top
+     - hold at FF, both modes
+     - +3.6
+     - -91.2
+
+At 833 ps most path classes of the top fall short at the bound: the
+crossbar by -185.0 ps, the register port by -160.3 ps, the write result to
+the handle queue by -151.5 ps and the write ports' inputs by -85.0 and
+-48.2 ps, while the read data outputs keep +107.7 ps and more. The main
+term is the clock, not the data wire: on the worst scan link and the worst
+register link at FF the capture clock arrives 83.7 and 86.7 ps later at
+the bound than with no coupling on any net (31.2 and 36.6 ps in the bank),
+while most data stages move by a few ps to a few tens of ps. The report
+(``build/coupling_bound/coupling_bound.rst``) lists the worst paths of each
+short class with the victim net, its routed length by layer, its coupling
+share and the delay change. A shielded or double-spaced rule on the clock
+nets would take most of the clock's share out of every class at once, at
+about 46,255 um of extra track at the top and 10,696 um in each bank. The
+layouts were kept; a later job decides from these numbers.
+
+Paths into and out of a bank are not bounded. In the top's own sessions a
+bank is its Liberty view, whose tree the factor does not reach, and the
+flat sessions that would bound them stop on a check of their merged SPEF,
+which leaves 9,176 drivers of top nets that reach a bank pin without the
+bank's loads (run record g05).
+
 Currents in the supply grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

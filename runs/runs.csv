@@ -92,3 +92,7 @@ s11,pb_bank,signoff,sign-off --release (all modes and corners),0.030,0.000,0.005
 s11,pb_bank_1200,signoff,sign-off --release at 833 ps,0.013,0.000,0.005,,0,3013,18199,s11_release.rst
 s11,pb_top,signoff,sign-off --release (all modes and corners),0.189,0.000,0.004,,0,7578,58544,s11_release.rst
 s11,pb_top_1200,signoff,sign-off --release at 833 ps,0.022,0.000,0.004,,0,7578,58544,s11_release.rst
+g05a,pb_top,signoff,sign-off --record (all modes and corners),0.188,0.000,0.004,,0,7492,58588,g05_unseen_checks.rst
+g05a,pb_top_1200,signoff,sign-off --record at 833 ps,0.021,0.000,0.004,,0,7492,58588,g05_unseen_checks.rst
+g05b,pb_top_1200,signoff failed,sign-off --record at 833 ps,0.022,0.000,-0.002,,0,7534,58090,g05_unseen_checks.rst
+g05c,pb_top_1200,signoff failed,sign-off --only slack at 833 ps,0.020,0.000,-0.000,,,,,g05_unseen_checks.rst
