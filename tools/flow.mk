@@ -74,10 +74,71 @@ define RUN_route
 $(call orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
 endef
 
+# Routed ECO (flow/common/eco.tcl): one laypnr session per mode and corner
+# in the flow's environment, on OpenROAD's extraction as sign-off makes it.
+# Each mode mends its hold at FF in a round of its own, and a round with
+# edits is timed again in every mode at FF and SS on a new extraction.
+# The result stands in for the density fill's copy of the routed layout
+# (the flow sets no USE_FILL).
+ECO_DIR := $(BUILD)/eco
+ECO_SETTINGS := set_joint_inputs 0
+ECO_ROUTE_ARGS := -droute_end_iter 64
+
+# $(call eco_spef,ROUND): the round's DEF and SPEF, once
+define eco_spef
+[ -f $(ECO_DIR)/$(1).spef ] || { \
+  ECO_ODB=$(abspath $(ECO_DIR))/$(1).odb ECO_DEF=$(abspath $(ECO_DIR))/$(1).def \
+    $(LAYOUT_TOOL) -no_init -no_splash -exit flow/common/eco_def.tcl > $(LOGS)/eco_$(1)_def.log 2>&1 \
+    || { tail -20 $(LOGS)/eco_$(1)_def.log; exit 1; }; \
+  EXTRACT_LEFS="$(KIT_LEFS)" EXTRACT_DEF=$(abspath $(ECO_DIR))/$(1).def EXTRACT_RULES=$(EXTRACT_RULES) \
+    EXTRACT_SPEF=$(abspath $(ECO_DIR))/$(1).spef \
+    $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/common/extract.tcl > $(LOGS)/eco_$(1)_extract.log 2>&1 \
+    || { tail -20 $(LOGS)/eco_$(1)_extract.log; exit 1; }; }
+endef
+
+# $(call eco_time,ROUND,SDC,MODE,CORNER,TAG,MORE): one session; the flow's
+# run target loses the tool's exit code, so the session leaves a file last.
+define eco_time
+rm -f $(ECO_DIR)/$(5).done; \
+ECO_ODB=$(abspath $(ECO_DIR))/$(1).odb ECO_SPEF=$(abspath $(ECO_DIR))/$(1).spef ECO_SDC=$(2) \
+  ECO_MODE=$(3) ECO_CORNER=$(4) ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETTINGS='$(ECO_SETTINGS)' ECO_TAG=$(5) ECO_OUT=$(abspath $(ECO_DIR))/$(5).tsv ECO_DONE=$(abspath $(ECO_DIR))/$(5).done $(6) \
+  $(ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco_$(5) > /dev/null 2>&1; \
+test -f $(ECO_DIR)/$(5).done || { tail -30 $(LOGS)/eco_$(5).log; exit 1; }; \
+cat $(ECO_DIR)/$(5).tsv >> $(ECO_DIR)/eco.tsv
+endef
+
+ECO_REPAIR = ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) ECO_ODB_OUT=$(abspath $(ECO_DIR))/$$next.odb \
+  ECO_ROUTE_ARGS='$(ECO_ROUTE_ARGS)'
+
+define RUN_eco
+@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+@cp $(RESULTS)/5_route.odb $(ECO_DIR)/r0.odb
+@set -e; round=0; \
+for sdc in $(MODE_SDC_FILES); do \
+  mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; next=r$$((round + 1)); \
+  $(call eco_spef,r$${round}); \
+  $(call eco_time,r$$round,$$sdc,$$mode,slow,r$${round}_$${mode}_slow); \
+  $(call eco_time,r$$round,$$sdc,$$mode,fast,r$${round}_$${mode}_fast,$(ECO_REPAIR)); \
+  if [ -f $(ECO_DIR)/$$next.odb ]; then round=$$((round + 1)); fi; \
+done; \
+if [ $$round -gt 0 ]; then \
+  $(call eco_spef,r$${round}); \
+  for sdc in $(MODE_SDC_FILES); do \
+    mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
+    $(call eco_time,r$$round,$$sdc,$$mode,slow,final_$${mode}_slow); \
+    $(call eco_time,r$$round,$$sdc,$$mode,fast,final_$${mode}_fast); \
+  done; \
+fi; \
+cp $(ECO_DIR)/r$$round.odb $(RESULTS)/6_1_fill.odb; \
+printf "all\t-\t-\t-\trounds\t%s\n" $$round >> $(ECO_DIR)/eco.tsv; \
+cp $(ECO_DIR)/eco.tsv $(REPORTS)/eco.tsv
+endef
+
 # The GDS leaves without time stamps, so that an unchanged layout gives the
-# same file.
+# same file. The ECO stage has written 6_1_fill.odb.
 define RUN_finish
-$(call orfs,do-finish do-gds,6_finish)
+$(call orfs,do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds,6_finish)
 @$(PYTHON) scripts/gds_time.py $(RESULTS)/6_final.gds >> $(LOGS)/6_finish.log
 endef
 
