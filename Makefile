@@ -70,10 +70,17 @@ PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
 CTS_INPUTS := $(sort $(POST_CTS_TCL) $(FLOW_COMMON_DIR)/post_cts.tcl) flow/common/scan_reorder.tcl $(HOLD_REPAIR_TCL)
 GRT_INPUTS := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS := $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL)
+ECO_INPUTS := flow/common/eco.tcl flow/common/eco_def.tcl flow/common/extract.tcl tools/eco_repair.tcl $(MODE_SDC_FILES)
 FINISH_INPUTS := $(PRE_FINAL_REPORT_TCL) scripts/gds_time.py $(ADDITIONAL_GDS)
 ABSTRACT_INPUTS := flow/common/abstract.tcl flow/common/extract.tcl $(if $(BUDGET_VIEWS),scripts/budget_view.py) $(ABSTRACT_VIEWS)
 
-STAGES := synth floorplan gplace place cts grt route finish abstract
+STAGES := synth floorplan gplace place cts grt route eco finish abstract
+
+# The routed ECO mends, with sign-off's parasitics and each mode's own
+# constraints at one corner, the hold ends under this margin (ps), timing
+# the functional mode at the flow's clock, that of the 1.2 GHz grade.
+ECO_HOLD_MARGIN := 2
+ECO_PERIOD_PS := 833
 
 # A stage runs again when the content of its inputs changes, not their
 # dates, since every session lays the checkout anew. Each stage leaves a
@@ -90,11 +97,12 @@ KEY_place := $(call hash,$(KEY_gplace),$(PLACE_INPUTS))
 KEY_cts := $(call hash,$(KEY_place),$(CTS_INPUTS))
 KEY_grt := $(call hash,$(KEY_cts),$(GRT_INPUTS))
 KEY_route := $(call hash,$(KEY_grt),$(ROUTE_INPUTS))
-KEY_finish := $(call hash,$(KEY_route),$(FINISH_INPUTS))
+KEY_eco := $(call hash,$(KEY_route) $(ECO_HOLD_MARGIN) $(ECO_PERIOD_PS) $(ECO_SETTINGS) $(ECO_ROUTE_ARGS),$(ECO_INPUTS))
+KEY_finish := $(call hash,$(KEY_eco),$(FINISH_INPUTS))
 KEY_abstract := $(call hash,$(KEY_finish) $(ABSTRACT_SETTINGS),$(ABSTRACT_INPUTS))
 
 stamp = $(STAMPS)/$(1).$(KEY_$(1))
-$(foreach i,1 2 3 4 5 6 7 8 9,$(eval FROM_$(word $(i),$(STAGES)) := $(wordlist $(i),9,$(STAGES))))
+$(foreach i,1 2 3 4 5 6 7 8 9 10,$(eval FROM_$(word $(i),$(STAGES)) := $(wordlist $(i),10,$(STAGES))))
 
 # A stage clears its own stamp and every later one, runs, and stamps.
 define stage_rule
@@ -115,7 +123,8 @@ $(eval $(call stage_rule,place,gplace))
 $(eval $(call stage_rule,cts,place))
 $(eval $(call stage_rule,grt,cts))
 $(eval $(call stage_rule,route,grt))
-$(eval $(call stage_rule,finish,route))
+$(eval $(call stage_rule,eco,route))
+$(eval $(call stage_rule,finish,eco))
 $(eval $(call stage_rule,abstract,finish))
 
 # Checks of a placed level
