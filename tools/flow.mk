@@ -74,12 +74,14 @@ define RUN_route
 $(call orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
 endef
 
-# Routed ECO (flow/common/eco.tcl): one laypnr session per mode and corner
-# in the flow's environment, on OpenROAD's extraction as sign-off makes it.
-# Each mode mends its hold at FF in a round of its own, and a round with
-# edits is timed again in every mode at FF and SS on a new extraction.
-# The result stands in for the density fill's copy of the routed layout
-# (the flow sets no USE_FILL).
+# Routed ECO: each round's DEF from laypnr, OpenROAD's extraction as
+# sign-off makes it, OpenROAD's timing of each mode at SS and FF
+# (flow/common/eco_timing.tcl), and where hold at FF is under the margin a
+# laypnr session in the flow's environment that repairs that mode
+# (flow/common/eco.tcl, tools/eco_repair.tcl). Each mode is mended in a
+# round of its own, and after a round with edits every mode is timed again
+# on a new extraction. The result stands in for the density fill's copy of
+# the routed layout (the flow sets no USE_FILL).
 ECO_DIR := $(BUILD)/eco
 ECO_SETTINGS := set_joint_inputs 0
 ECO_ROUTE_ARGS := -droute_end_iter 64
@@ -96,20 +98,34 @@ define eco_spef
     || { tail -20 $(LOGS)/eco_$(1)_extract.log; exit 1; }; }
 endef
 
-# $(call eco_time,ROUND,SDC,MODE,CORNER,TAG,MORE): one session; the flow's
-# run target loses the tool's exit code, so the session leaves a file last.
+# $(call eco_time,ROUND,SDC,MODE,CORNER,TAG): OpenROAD's timing of a round
 define eco_time
-rm -f $(ECO_DIR)/$(5).done; \
-ECO_ODB=$(abspath $(ECO_DIR))/$(1).odb ECO_SPEF=$(abspath $(ECO_DIR))/$(1).spef ECO_SDC=$(2) \
-  ECO_MODE=$(3) ECO_CORNER=$(4) ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_SETTINGS='$(ECO_SETTINGS)' ECO_TAG=$(5) ECO_OUT=$(abspath $(ECO_DIR))/$(5).tsv ECO_DONE=$(abspath $(ECO_DIR))/$(5).done $(6) \
-  $(ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco_$(5) > /dev/null 2>&1; \
+ECO_LEFS="$(KIT_LEFS)" ECO_DEF=$(abspath $(ECO_DIR))/$(1).def ECO_SPEF=$(abspath $(ECO_DIR))/$(1).spef \
+  ECO_MODE_SDC=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_TAG=$(5) ECO_SDC_OUT=$(abspath $(ECO_DIR))/$(5).sdc ECO_OUT=$(abspath $(ECO_DIR))/$(5).tsv \
+  ECO_DONE=$(abspath $(ECO_DIR))/$(5).done \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/common/eco_timing.tcl > $(LOGS)/eco_$(5).log 2>&1 \
+  || { tail -30 $(LOGS)/eco_$(5).log; exit 1; }; \
 test -f $(ECO_DIR)/$(5).done || { tail -30 $(LOGS)/eco_$(5).log; exit 1; }; \
 cat $(ECO_DIR)/$(5).tsv >> $(ECO_DIR)/eco.tsv
 endef
 
-ECO_REPAIR = ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) ECO_ODB_OUT=$(abspath $(ECO_DIR))/$$next.odb \
-  ECO_ROUTE_ARGS='$(ECO_ROUTE_ARGS)'
+# $(call eco_repair,ROUND,NEXT,MODE,TIMED,TAG): laypnr's repair of a round
+# in one mode at FF, where OpenROAD's session TIMED found ends under the
+# margin; the flow's run target loses the tool's exit code, so the session
+# leaves a file last.
+define eco_repair
+if grep -q "	end	" $(ECO_DIR)/$(4).tsv; then \
+  ECO_ODB=$(abspath $(ECO_DIR))/$(1).odb ECO_SPEF=$(abspath $(ECO_DIR))/$(1).spef ECO_SDC=$(abspath $(ECO_DIR))/$(4).sdc \
+    ECO_MODE=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETTINGS='$(ECO_SETTINGS)' \
+    ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) ECO_ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
+    ECO_ODB_OUT=$(abspath $(ECO_DIR))/$(2).odb ECO_TAG=$(5) ECO_OUT=$(abspath $(ECO_DIR))/$(5).tsv \
+    ECO_DONE=$(abspath $(ECO_DIR))/$(5).done \
+    $(ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco_$(5) > /dev/null 2>&1; \
+  test -f $(ECO_DIR)/$(5).done -a -f $(ECO_DIR)/$(2).odb || { tail -30 $(LOGS)/eco_$(5).log; exit 1; }; \
+  cat $(ECO_DIR)/$(5).tsv >> $(ECO_DIR)/eco.tsv; \
+fi
+endef
 
 define RUN_eco
 @rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
@@ -119,7 +135,8 @@ for sdc in $(MODE_SDC_FILES); do \
   mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; next=r$$((round + 1)); \
   $(call eco_spef,r$${round}); \
   $(call eco_time,r$$round,$$sdc,$$mode,slow,r$${round}_$${mode}_slow); \
-  $(call eco_time,r$$round,$$sdc,$$mode,fast,r$${round}_$${mode}_fast,$(ECO_REPAIR)); \
+  $(call eco_time,r$$round,$$sdc,$$mode,fast,r$${round}_$${mode}_fast); \
+  $(call eco_repair,r$$round,$$next,$$mode,r$${round}_$${mode}_fast,r$${round}_$${mode}_repair); \
   if [ -f $(ECO_DIR)/$$next.odb ]; then round=$$((round + 1)); fi; \
 done; \
 if [ $$round -gt 0 ]; then \
