@@ -70,7 +70,8 @@ PLACE_INPUTS := $(POST_DETAIL_PLACE_TCL)
 CTS_INPUTS := $(sort $(POST_CTS_TCL) $(FLOW_COMMON_DIR)/post_cts.tcl) flow/common/scan_reorder.tcl $(HOLD_REPAIR_TCL)
 GRT_INPUTS := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS := $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL)
-ECO_INPUTS := flow/common/eco.tcl flow/common/eco_def.tcl flow/common/extract.tcl tools/eco_repair.tcl $(MODE_SDC_FILES)
+ECO_INPUTS := flow/common/eco.tcl flow/common/eco_common.tcl flow/common/eco_def.tcl flow/common/eco_timing.tcl \
+  flow/common/extract.tcl tools/eco_repair.tcl $(MODE_SDC_FILES)
 FINISH_INPUTS := $(PRE_FINAL_REPORT_TCL) scripts/gds_time.py $(ADDITIONAL_GDS)
 ABSTRACT_INPUTS := flow/common/abstract.tcl flow/common/extract.tcl $(if $(BUDGET_VIEWS),scripts/budget_view.py) $(ABSTRACT_VIEWS)
 
