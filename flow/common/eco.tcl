@@ -54,15 +54,20 @@ set ends [eco_ends min $margin 100000]
 foreach end $ends {
     eco_line $out tool_end [lindex $end 0] [format %.3f [lindex $end 1]]
 }
-if {[llength $ends]} {
-    set cells_before [eco_cells]
-    source $::env(ECO_REPAIR_TCL)
-    global_connect
-    # On the layout tool's extraction of the new routes; the next round
-    # reads sign-off's again.
-    eco_line $out repaired [format %.3f [eco_worst min]] cells [expr {[eco_cells] - $cells_before}]
-    write_db $::env(ECO_ODB_OUT)
+# The session runs where OpenROAD's timing found ends under the margin. A
+# tool that finds none would repair nothing, so the two readings differ
+# and the stage stops (seen with a SPEF read with the wrong divider).
+if {![llength $ends]} {
+    close $out
+    error "eco: OpenROAD's timing has hold ends under $margin ps in mode $mode, and the layout tool none"
 }
+set cells_before [eco_cells]
+source $::env(ECO_REPAIR_TCL)
+global_connect
+# On the layout tool's extraction of the new routes; the next round reads
+# sign-off's again.
+eco_line $out repaired [format %.3f [eco_worst min]] cells [expr {[eco_cells] - $cells_before}]
+write_db $::env(ECO_ODB_OUT)
 close $out
 
 set done [open $::env(ECO_DONE) w]
