@@ -487,8 +487,19 @@ record g05.
        tool's own extraction.
      - serious
      - The routed repair pads port inputs to 20 ps. ``reg_addr[2]`` then
-       stays 0.17 ps short (g05c): the repair reads it at +7.0 ps and adds
+       stayed 0.17 ps short (g05c): the repair read it at +7.0 ps and added
        no buffer, since the register port's setup at 833 ps is inside its
-       setup margin. Open: an ECO on the routed top against sign-off's
-       parasitics.
-     - the slack check of ``pb_top`` and ``pb_top_1200``
+       setup margin. Its port budgets refer to a register picked for both
+       corners at the clock tree stage, 2.0 ps later at FF than sign-off's
+       pick. A routed ECO stage now times each mode at one corner with its
+       own SDC on sign-off's extraction in OpenROAD, as sign-off does, and
+       the layout tool mends hold under 2 ps on those references: three
+       upsized hold buffers; hold +3.1 ps, setup at 833 ps +17.3 ps (g06).
+       Its first version timed in the layout tool, whose copy of the helper
+       picks other registers, and padded ``reg_addr[2]`` with a buffer
+       that took 11 ps of setup. OpenROAD then read the stage's first SPEF
+       with '/' as divider, which left nets with '/' in their names
+       unannotated (hold at FF 4.2 ps short at crossbar registers that
+       sign-off passes); the extraction now declares '|'.
+     - ``reports/eco.tsv`` of each level; the slack check of ``pb_top`` and
+       ``pb_top_1200`` (g06)

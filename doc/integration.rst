@@ -13,18 +13,18 @@ Every figure below names its run. Release 1.2 laid out both levels for the
 1.2 GHz grade (833 ps), which the same layouts also sign off at 1.0 GHz
 (run records g01 and g02). g03 is the run of ``make record`` on them, and
 the release runs of 1.2 and 1.2.1, s10 and s11, built the same layouts from
-clean checkouts (routed DEFs ``e127dad56ebb1efbfc926842eea2d28f`` for the
-bank and ``dad39627a5050c36cdb974b77e8e3638`` for the top). g04 is the
-working checkout's analyses of them for 1.2.1. Figures of release 1.1 come
-from h8 and s09.
+clean checkouts. g04 is the working checkout's analyses of them for 1.2.1.
+Figures of release 1.1 come from h8 and s09.
 
 Release 1.2.2 writes the bank's timing views from an extraction equal to
-sign-off's, which lays out the top again on the same bank (run record
-g05). The first top on the new views, g05a, signed off at both grades. The
-top that the working checkout now builds, g05c, misses hold at FF by
-0.17 ps at one register port input, so the top's figures below are still
-those of 1.2.1's layouts until the release run of 1.2.2. The sections on
-what sign-off does not check and on the models' range are new in 1.2.2.
+sign-off's and lays the top out again on them (run record g05), and a
+routed ECO stage mends the hold that the layout flow's last repair misread
+(run record g06). The bank's layout is that of 1.2 (routed DEF
+``e127dad56ebb1efbfc926842eea2d28f``), so its figures are still g03's. The
+top's routed DEF is ``b7b0c7d5270f19c84a6e895a0b7a9d2b``, and its figures
+come from g06, the working checkout's ``make record`` and analyses of it.
+The sections on what sign-off does not check and on the models' range are
+new in 1.2.2.
 
 Outline and placement
 ---------------------
@@ -56,7 +56,8 @@ Pins
 
 There are 2,512 signal pins, each 0.024 by 0.24 um at the die edge.
 Positions are pin centres in the block's own coordinates, from the routed
-top of releases 1.2 and 1.2.1 (g03, s10 and g04).
+top of releases 1.2 and 1.2.1 (g03, s10 and g04); the routed top of 1.2.2
+(g06) has the same pins section in its DEF, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +211,8 @@ Power). The drops add, so a bank cell sees at most 1.61% of the 2% on ``VDD``.
      - 0.08%
      - 0.08%
 
-The figures come from g03. In release 1.1 (h8) the top read 1.23% on
+The figures come from g03, and the top of g06 reads the same to the
+shown digit (``VDD`` 0.995% at 1.0 GHz). In release 1.1 (h8) the top read 1.23% on
 ``VDD`` at 1.0 GHz; the strip registers and SLVT cells of 1.2 raised that
 to 1.44% on the grid of 1.1, and 1.72% at 1.2 GHz, before the top's M5
 straps and the M7 straps over the banks were made twice as dense (run
@@ -219,20 +221,20 @@ record g02).
 The 2% counts from the bump sites, so the drop in the bumps, the package
 and the chip's supplies comes on top of it.
 
-Sign-off's power check gives 603.3 mW for the whole block on the
+Sign-off's power check gives 603.6 mW for the whole block on the
 testbench's sustained workload at TT (0.70 V, 25 C) at 1.0 GHz and
-721.0 mW at 1.2 GHz (g03, against 596.5 mW in 1.1). The eight banks take
+721.2 mW at 1.2 GHz (g06; 603.3 and 721.0 mW in g03, 596.5 mW in 1.1). The eight banks take
 538.3 mW of it at 1.0 GHz (67.3 mW each, about half of it the SRAMs'
 assumed 34.5 mW) and 643.4 mW at 1.2 GHz (80.4 mW each), the sensor its
 assumed 1 mW, and the top's own cells the rest. The activity comes from a
 simulation without cell delays, so glitch power is left out. At 0.7 V the
 block draws about 1.03 A at 1.2 GHz.
 
-Leakage at each corner comes from ``make power-corners`` (g04): the routed
+Leakage at each corner comes from ``make power-corners`` (g06): the routed
 netlists with the kit's libraries of the corner, at the corner's own voltage
 and temperature, and the workload's state probabilities at 1.0 GHz. At TT
 it equals sign-off's leakage figures. The 1.2 GHz workload moves the TT
-leakage by 0.23% at most.
+leakage by 0.18% at most.
 
 .. list-table::
    :header-rows: 1
@@ -250,15 +252,15 @@ leakage by 0.23% at most.
      - 1.160
      - 1.160
    * - the top's own cells
-     - 1.550
-     - 0.235
-     - 0.147
+     - 1.489
+     - 0.225
+     - 0.141
    * - the block, with eight banks
-     - 14.84
-     - 10.09
-     - 9.79
+     - 14.78
+     - 10.08
+     - 9.78
 
-SLVT cells give most of it: 1.375 of the top's 1.550 mW at SS, and 0.355 of
+SLVT cells give most of it: 1.308 of the top's 1.489 mW at SS, and 0.355 of
 a bank's 0.501 mW. The SRAMs' Liberty has a single view at 0.7 V and 25 C,
 so their 9.28 mW in the block are the same figure in every column. If they
 rose from TT to SS as the banks' own cells do (6.9 times), the SRAMs alone
@@ -277,46 +279,56 @@ across (Firecrest-PB specification, section Clocks and modes).
 
 Insertion delays are counted from the input of the ``BUFx4_ASAP7_75t_R``
 that the SDCs assume at each clock pin to the clock pins of the top's
-registers (the 6,804 ``clk`` flops and 47 ``sens_clk`` flops, without clock
+registers (the ``clk`` flops and 47 ``sens_clk`` flops, without clock
 gates), midway between early and late arrival. The means are sign-off's
-clock figures of g03, and the same at both grades. The ranges were not read
-again on the layouts of 1.2. The top's tree is built of LVT buffers since
-1.1, and ``clk`` enters at the middle of the south edge since 1.2.
+clock figures of g06 and g03, and the same at both grades. The ranges were
+not read again on the layouts of 1.2. The top's tree is built of LVT
+buffers since 1.1, and ``clk`` enters at the middle of the south edge since
+1.2. The top of 1.2.2 was laid out again, and its trees came out 23.5 ps
+shorter for ``clk`` and 59.2 ps longer for ``sens_clk`` at SS; the budgets
+count from the mean, so neither moves a port's budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean (ps)
+     - Mean in 1.2.2, g06 (ps)
+     - Mean in 1.2.1, g03 (ps)
      - Mean in 1.1 (ps)
    * - ``clk``
      - SS
+     - 419.4
      - 442.9
      - 567.6
    * - ``clk``
      - TT
+     - 316.9
      - 333.2
      - 443.5
    * - ``clk``
      - FF
+     - 259.9
      - 272.6
      - 372.0
    * - ``sens_clk``
      - SS
+     - 223.5
      - 164.3
      - 172.9
    * - ``sens_clk``
      - TT
+     - 168.2
      - 126.1
      - 134.3
    * - ``sens_clk``
      - FF
+     - 137.5
      - 104.5
      - 112.2
 
 The banks' flops sit behind their own trees. Flat timing across both levels
-(``make flat-timing``, g03) times them together with the top's registers and
+(``make flat-timing``, g06) times them together with the top's registers and
 passes at SS at both grades and at FF. The hand-off's ``budgets.rst`` gives the insertion
 delays measured on the layout that the hand-off comes from, and its figures
 take precedence wherever the two differ.
@@ -331,7 +343,7 @@ mean above.
 
 For example, suppose the chip's tree clocks the packet processor's flops at
 900 ps at SS. It should then reach the driver of the ``clk`` pin at
-900 − 443 = 457 ps. A write beat launched by those flops has its
+900 − 419 = 481 ps. A write beat launched by those flops has its
 400 ps to reach the pin, and the block keeps the remaining 600 ps at
 1.0 GHz, or 433 ps at 1.2 GHz, less the 30 ps setup uncertainty. Flops of the neighbour that are clocked 10 ps later than
 the block's mean take 10 ps from the 400 ps. Flops clocked 10 ps earlier
@@ -351,9 +363,10 @@ time the pin again. Both modes add 30 ps setup and 10 ps hold uncertainty
 and 5% early and late derates on cells and nets. The budgets are the same
 in ps at both grades, since the neighbours' own paths do not scale with the
 clock, so at 1.2 GHz the block keeps 167 ps less of every port path. With
-these budgets the top's worst setup slack at SS is +189.3 ps at
-1.0 GHz and +22.3 ps at 1.2 GHz, and its worst hold slack at FF
-+3.9 ps (g03), against +70.3 ps at 1.0 GHz and +1.8 ps in 1.1 (h8).
+these budgets the top's worst setup slack at SS is +184.3 ps at
+1.0 GHz and +17.3 ps at 1.2 GHz, and its worst hold slack at FF
++3.1 ps (g06), against +189.3, +22.3 and +3.9 ps in 1.2.1 (g03) and
++70.3 ps at 1.0 GHz and +1.8 ps in 1.1 (h8).
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +426,8 @@ scale with the scan clock, and the scan ports of chains 0 to 39 get
 2,500 ps, half the shift period, each way.
 
 How far each budget can move is the slack of the port group's worst path
-on the routed top (g04, run record g04). An input's budget can grow by its
+on the routed top (``make cycle-classes`` on the top of g06; run record g04
+gives those of 1.2.1). An input's budget can grow by its
 setup slack at SS at the grade that the chip runs, and its data may come
 earlier than the mean clock arrival by its hold slack at FF. An output's
 budget can grow by its setup slack, and the neighbour may ask for as much
@@ -434,126 +448,127 @@ than these figures means a new layout.
    * - ``wr0_valid``, ``wr0_data``
      - in
      - 400
-     - 253.2
-     - 86.2
-     - 12.0
+     - 242.2
+     - 75.2
+     - 11.3
    * - ``wr1_valid``, ``wr1_data``
      - in
      - 400
-     - 238.6
-     - 71.6
-     - 12.6
+     - 237.2
+     - 70.2
+     - 15.2
    * - ``wr0_ready``
      - out
      - 400
-     - 377.3
-     - 210.3
-     - 84.2
+     - 328.0
+     - 161.0
+     - 106.9
    * - ``wr1_ready``
      - out
      - 400
-     - 341.0
-     - 174.0
-     - 98.0
+     - 353.4
+     - 186.4
+     - 83.7
    * - ``rq0_valid``, ``rq0_handle``
      - in
      - 450
-     - 208.1
-     - 41.1
-     - 15.1
+     - 209.4
+     - 42.4
+     - 15.6
    * - ``rq1_valid``, ``rq1_handle``
      - in
      - 450
-     - 217.6
-     - 50.6
-     - 15.0
+     - 222.7
+     - 55.7
+     - 19.1
    * - ``rq0_ready``
      - out
      - 450
-     - 340.9
-     - 173.9
-     - 85.0
+     - 347.7
+     - 180.7
+     - 75.1
    * - ``rq1_ready``
      - out
      - 450
-     - 338.1
-     - 171.2
-     - 86.8
+     - 353.5
+     - 186.5
+     - 75.2
    * - ``rd0_valid``, ``rd0_data``
      - out
      - 450
-     - 340.9
-     - 173.9
-     - 47.3
+     - 300.4
+     - 133.4
+     - 54.5
    * - ``rd1_valid``, ``rd1_data``
      - out
      - 450
-     - 317.1
-     - 150.1
-     - 51.7
+     - 334.2
+     - 167.2
+     - 49.0
    * - ``hd0_ready``, ``hd1_ready``
      - in
      - 500
-     - 189.3
-     - 22.3
-     - 11.7
+     - 187.1
+     - 20.1
+     - 5.3
    * - ``hd0_valid``, ``hd0_handle``
      - out
      - 500
-     - 296.5
-     - 129.5
-     - 55.8
+     - 275.1
+     - 108.1
+     - 54.6
    * - ``hd1_valid``, ``hd1_handle``
      - out
      - 500
-     - 293.9
-     - 126.9
-     - 58.9
+     - 316.7
+     - 149.7
+     - 50.0
    * - register port
      - in
      - 550
-     - 189.6
-     - 22.6
-     - 3.9
+     - 184.3
+     - 17.3
+     - 3.1
    * - register port
      - out
      - 550
-     - 258.1
-     - 91.1
-     - 47.3
+     - 242.7
+     - 75.7
+     - 63.4
    * - ``rst_n``
      - in
      - 500
-     - 202.3
-     - 35.3
-     - 26.9
+     - 199.2
+     - 32.2
+     - 29.5
    * - ``sens_rst_n``
      - in
      - 10,000
-     - 9,425.8
-     - 9,425.8
-     - 97.4
+     - 9,273.8
+     - 9,273.8
+     - 121.0
    * - ``scan_in`` (five-cycle paths of the functional mode)
      - in
      - 500
-     - 3,220.1
-     - 2,385.1
-     - 20.9
+     - 3,403.9
+     - 2,568.9
+     - 22.9
    * - ``scan_out`` (the same)
      - out
      - 500
-     - 3,270.8
-     - 2,435.8
-     - 63.2
+     - 3,158.2
+     - 2,323.2
+     - 82.4
 
 Without their hold buffers, the write ports' inputs would miss hold at FF
-by up to 52.1 ps (``wr1_``), the register port's by 43.3 ps, ``rq0_`` by
-19.0 ps and ``hd0_ready`` and ``hd1_ready`` by 10.0 ps. These inputs
-therefore cannot take data earlier than the table allows without new
-buffers, and buffers added for an earlier arrival come out of the setup
-slack. The register port at 1.2 GHz is the tightest group: 22.6 ps of setup
-and 3.9 ps of hold. The bank's own budgets and windows are in run record
-g04.
+by up to 54.0 ps (``wr0_``), the scan inputs by 51.0 ps, the register
+port's by 41.1 ps, ``rq0_`` by 36.4 ps and ``hd0_ready`` and ``hd1_ready``
+by 9.6 ps (g06). These inputs therefore cannot take data earlier than the
+table allows without new buffers, and buffers added for an earlier arrival
+come out of the setup slack. The register port at 1.2 GHz is the tightest
+group: 17.3 ps of setup and 3.1 ps of hold, after the routed ECO upsized
+three of its hold buffers (run record g06). The bank's own budgets and
+windows are in run record g04.
 
 The project's SDCs take the mean arrival from the sign-off command's helper,
 which refers the port delays to the register nearest the mean arrival once
@@ -566,12 +581,12 @@ delay names its reference pin, and the head of the file says which register
 that is, which layout it comes from (the routed DEF's MD5), and the units
 (ps, fF). At
 SS the functional budgets of ``clk`` refer to
-``u_egress_xbar.g_port[0].out_beat[456]$_DFF_P_/CLK`` and at FF to
-``u_egress_xbar.g_port[0].west_beat[384]$_DFF_P_/CLK`` (g03), so each file
+``u_write_bus.g_strip[1].west_beat[381]$_DFF_P_/CLK`` and at FF to
+``u_egress_xbar.g_port[0].out_beat[107]$_DFF_P_/CLK`` (g06), so each file
 holds only at its own corner. Read with the hand-off's netlist, SPEF and
 Liberty in OpenSTA, each file gives sign-off's worst setup and hold slack of
 its mode and corner to within 0.01 ps, the files of the 1.2 GHz grade
-against ``pb_top_1200``'s sign-off (g03, ``check.log``). The hand-off carries the kit's
+against ``pb_top_1200``'s sign-off (g06, ``check.log``). The hand-off carries the kit's
 sequential libraries as sign-off reads them (``lib/kit/``), without the
 clock gates' ``when`` conditions: with the kit's own, a gate whose test
 enable is held high in shift passes no clock edge, the registers behind it
@@ -619,8 +634,8 @@ Scan
 Every register is a scan flop, and every clock gate is the ASAP7 ICG with
 its test enable on ``scan_en``. The 41 chains are numbered as the bits of
 ``scan_in`` and ``scan_out``. The lengths and polarities below were traced
-on the routed netlists by ``make scan-shift`` in g03
-(``scripts/scan_chains.py`` traces the chains, and ``tools/scan_shift.mk``
+on the routed netlists by ``make scan-shift`` in g03, and again on the top
+of g06 with the same lengths and polarities (``scripts/scan_chains.py`` traces the chains, and ``tools/scan_shift.mk``
 shifts a pattern through each one in the simulator).
 
 For pattern generation the hand-off holds ``scan/pb_top.stil`` (STIL 1.0:
@@ -689,7 +704,7 @@ The sensor (24 by 30 um) sits at (341.472, 325.45) to (365.472, 355.45) in
 the block. Its keep-out, the sensor and its 5 um halo, is (336.472, 320.45)
 to (370.472, 360.45). It holds no cells, and no signal wires but the
 sensor's own code nets and its clock. ``make check-targets`` confirms this
-on the routed top of g03 (64,400 routed signal nets read, none crossing).
+on the routed top of g06 (64,876 routed signal nets read, none crossing).
 The abstract obstructs the keep-out with the rest of the block, so the chip
 needs only to keep signal wires of its bump layer off it.
 
@@ -703,7 +718,7 @@ model ``models/pvt_sensor.sv``. Its pins are on M5 along its south edge at
 
 The interface is timed through these views by sign-off in both modes at
 SS, TT and FF, and group by group by ``make sensor-timing`` on the routed
-top with sign-off's parasitics (g04; ``make signoff`` runs it too). The
+top with sign-off's parasitics (g06; ``make signoff`` runs it too). The
 codes are captured on the next ``sens_clk`` edge, 20 ns later. The flag and
 alive bit cross into ``clk`` through two-flop synchronizers, and the
 ``clk`` copy loads the held codes on a flag edge. The crossings into
@@ -721,24 +736,24 @@ without clock latency, and no hold check. ``sens_rst_n`` resets only
      - Hold at FF
    * - ``u_sensor`` codes to their capture registers
      - 20
-     - 16,533.7
-     - 16,533.7
-     - 1,389.1
+     - 16,525.8
+     - 16,525.8
+     - 1,420.8
    * - flag and alive bit into the synchronizers' first stages
      - 2
-     - 841.8
-     - 674.8
+     - 822.5
+     - 655.5
      - not timed
    * - held codes into the ``clk`` copy
      - 21
-     - 708.6
-     - 541.6
+     - 706.5
+     - 539.5
      - not timed
    * - ``sens_rst_n``
      - 47
-     - 9,425.8
-     - 9,425.8
-     - 97.4
+     - 9,273.8
+     - 9,273.8
+     - 121.0
 
 The shift mode gives the same figures but for the crossings at 1.2 GHz,
 whose limit stays 1,000 ps in shift. Where sign-off reports the same
@@ -776,7 +791,8 @@ layouts of 1.2.1, flat timing with sign-off's parasitics of both levels
 at 833 ps and +5.1 ps of hold at FF (g03), against +189.3, +22.3 and
 +3.9 ps through the bank views. On the first top built on the new views
 (g05a) it gave +188.1, +21.1 and +3.1 ps, against +188.3, +21.3 and
-+4.3 ps.
++4.3 ps, and on the top of release 1.2.2 (g06) +183.0, +16.0 and +3.0 ps,
+against +184.3, +17.3 and +3.1 ps.
 
 From 1.2.2 on every output of the top's models holds to 46.08 fF and every
 output of the bank's views to 44 fF (``max_capacitance``). Where a driver
@@ -815,16 +831,33 @@ On the first top built on the new views (g05a, the bank's outputs then at
 any corner, and the bank's two parts gave the same figures. One bank arc
 was: ``bd_data[494]``'s late fall read 2.00 ps early at TT and 2.07 ps at
 FF at 46.08 fF, above its step at 44.8 fF, which the bank's limit of 44 fF
-now keeps out of the views' range. The pessimistic arcs over the budget
-stand in ``signoff/pending`` once the release's layout is fixed. In 1.2.1
-they were the late clock-to-output arcs of ``scan_out[21]`` to
-``scan_out[30]`` and ``scan_out[39]``, up to 3.21 ps above the routed top at
-SS: the model writer adds 0.18 to 2.71 ps to its own path arrival in every
-late clock-to-output arc (mean 0.64 ps at SS), the same at every table
-point, and no setting given to it moves this. The rest, 0.21 to 0.85 ps, is
-the writer's slower timing of the long repeater chains across the top
-(``BUFx3`` stages at 90 to 140 ps slew). The early clock-to-output arcs
-equal the path within 0.01 ps below the step.
+now keeps out of the views' range.
+
+On the top of release 1.2.2 (g06) no arc of the top's models or of the
+bank's views is optimistic beyond the budget, at any corner or placement:
+9,660 top arcs at 428,023 to 443,426 table points a corner and 41,328 bank
+arcs at about 238,000 points a corner and part. The pessimistic arcs over
+the budget stand in ``signoff/pending`` with their causes:
+
+- Early clock-to-output arcs of ``rd0_data`` and ``rd1_data`` at 46.08 fF
+  (25 at SS, 222 at TT and 149 at FF), 2.00 to 2.41 ps earlier than the
+  routed top. Sign-off's timer steps up between two of the table's loads
+  for these pins, as above: ``rd0_data[300]``'s early fall at TT rises
+  1.66 ps/fF from 20 to 40 fF and from 42 to 46.08 fF, and 5.49 ps from 40
+  to 42 fF, while the model's table runs straight. Their late arcs stay
+  within the budget.
+- The late clock-to-output arcs of scan outputs, up to 3.86 ps above the
+  routed top at SS (23 at SS, 5 at TT, rows that start with ``tool:``): the
+  model writer adds 0.18 to 2.71 ps to its own path arrival in every late
+  clock-to-output arc (mean 0.64 ps at SS in 1.2.1), the same at every
+  table point, and no setting given to it moves this. The rest is the
+  writer's slower timing of the long repeater chains across the top
+  (``BUFx3`` stages at 90 to 140 ps slew). The early clock-to-output arcs
+  equal the path within 0.01 ps below the step.
+- The bank view's setup rise of ``br_slot[0]`` at SS, 2.16 ps above the
+  routed bank at the grid's largest clock slew (160 ps); at the slews of
+  the eight placements it lies 1.38 to 1.84 ps above. Its cause was not
+  traced.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. Each has
 one Liberty view, at a typical corner (0.7 V, 25 C), which the flow uses at
@@ -853,7 +886,7 @@ Checks that do not apply
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 In a release run sign-off marks these checks as not applicable, with the
-reason that its report gives (``report.json`` of s11 and g05a). No other check and
+reason that its report gives (``report.json`` of s11 and g06). No other check and
 no item within a check has a status other than pass.
 
 .. list-table::
@@ -977,8 +1010,8 @@ RC corners
   its ``setRC.tcl`` gives one resistance and capacitance per layer. The kit
   thus offers no minimum or maximum RC, and ``corners`` passing means the
   library corners only. The wire capacitance is the same at every corner
-  (81.73 pF in the bank and 404.02 pF at the top in g03, 405.52 pF on the
-  top of g05a).
+  (81.73 pF in the bank and 404.02 pF at the top in g03, 406.98 pF on the
+  top of g06).
 
 Crosstalk
   Sign-off's extraction keeps coupling capacitance above 0.1 fF as
@@ -1037,10 +1070,11 @@ pin that the SDC picks with sign-off's parasitics, and that pin's arrival
 then moves with the factor like any other clock pin, so an input's setup
 at the bound already pays for its reference's later clock.
 
-On the layouts of 1.2.1 (run cb_rel, run record g05) sign-off's SPEF had
-grounded 1.6% of the bank's coupling (867 of 55,492 fF) and 9.9% of the
-top's (25,259 of 254,801 fF), and at a factor of 1 the sessions gave
-sign-off's worst slacks within 0.36 ps. Worst slack per level in ps:
+On the layouts of 1.2.2 (g06; run cb_rel on those of 1.2.1 is in run
+record g05) sign-off's SPEF had grounded 1.6% of the bank's coupling (867
+of 55,492 fF) and 9.8% of the top's (25,119 of 255,316 fF), and at a factor
+of 1 the sessions gave sign-off's worst slacks within 0.67 ps. Worst slack
+per level in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1063,30 +1097,32 @@ sign-off's worst slacks within 0.36 ps. Worst slack per level in ps:
      - -29.9
    * - top
      - setup at SS, 1.0 GHz
-     - +189.6
-     - -102.9
+     - +184.3
+     - -115.4
    * - top
      - setup at SS, 833 ps
-     - +22.6
-     - -269.9
+     - +17.3
+     - -282.4
    * - top
      - hold at FF, both modes
-     - +3.6
-     - -91.2
+     - +2.4
+     - -109.1
 
 At 833 ps most path classes of the top fall short at the bound: the
-crossbar by -185.0 ps, the register port by -160.3 ps, the write result to
-the handle queue by -151.5 ps and the write ports' inputs by -85.0 and
--48.2 ps, while the read data outputs keep +107.7 ps and more. The main
+crossbar by -243.7 ps, the register port by -221.3 ps, the write result to
+the handle queue by -192.5 ps and the write ports' inputs by -103.7 and
+-75.4 ps, while the read data outputs keep +107.8 ps and more. The main
 term is the clock, not the data wire: on the worst scan link and the worst
-register link at FF the capture clock arrives 83.7 and 86.7 ps later at
+register link at FF the capture clock arrives 105.5 and 113.6 ps later at
 the bound than with no coupling on any net (31.2 and 36.6 ps in the bank),
-while most data stages move by a few ps to a few tens of ps. The report
+while most data stages move by a few ps to a few tens of ps. The top of
+1.2.1 bounded at -269.9 ps at 833 ps, with those capture clocks 83.7 and
+86.7 ps later; the top of 1.2.2 was laid out anew, its clock tree with it. The report
 (``build/coupling_bound/coupling_bound.rst``) lists the worst paths of each
 short class with the victim net, its routed length by layer, its coupling
 share and the delay change. A shielded or double-spaced rule on the clock
 nets would take most of the clock's share out of every class at once, at
-about 46,255 um of extra track at the top and 10,696 um in each bank. The
+about 45,750 um of extra track at the top and 10,696 um in each bank. The
 layouts were kept; a later job decides from these numbers.
 
 Paths into and out of a bank are not bounded. In the top's own sessions a
@@ -1114,7 +1150,8 @@ The currents come from the workload's average power at TT, 0.7 V and
 25 C. The kit states no current density limit for any layer or via, so the
 figures are given without one, and the chip team should hold them against
 its foundry's limits at its own temperature. The largest current per um of
-width, the worse of ``VDD`` and ``VSS`` (g05a):
+width, the worse of ``VDD`` and ``VSS`` (the top of g06; the bank's from
+g05a, on the same bank layout):
 
 .. list-table::
    :header-rows: 1
@@ -1127,18 +1164,18 @@ width, the worse of ``VDD`` and ``VSS`` (g05a):
    * - top
      - M1 rails
      - 0.018
-     - 0.76
-     - 0.91
+     - 0.98
+     - 1.18
    * - top
      - M2 rails
      - 0.018
-     - 1.21
-     - 1.45
+     - 1.37
+     - 1.64
    * - top
      - M5 straps
      - 0.120
-     - 1.28
-     - 1.52
+     - 1.41
+     - 1.67
    * - top
      - M6 supply pins of the banks
      - 0.288

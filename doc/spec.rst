@@ -733,6 +733,29 @@ the flow reads up to 9.1 ps more than sign-off, so the top's 22 ps keep
 sign-off above 0 ps at 833 ps with about 13 ps to spare; run g03 ends at
 +22.3 ps.
 
+Since release 1.2.2 a routed ECO stage follows the routed repair at both
+levels (``make LEVEL=pb_top eco``). The routed repair times both corners in
+one session on the layout tool's own extraction, and its port budgets
+refer to one register picked for both corners on the clock tree stage's
+tree; sign-off picks one for each corner on the routed tree. On the top of
+run g05 the repair read the register port's hold at FF 7.2 ps above
+sign-off's figure, 2.0 ps of it from the later reference register. The
+ECO stage extracts the routed level as sign-off does and times each mode
+in OpenROAD with the mode's own SDC, one corner loaded and the parasitics
+read first, as sign-off does; its figures equal sign-off's (-0.172 ps of
+hold at FF and +20.065 ps of setup at SS on the top before the ECO, +5.458
+and +12.584 ps in the bank). Where hold at FF is under 2 ps the layout
+tool repairs that mode on the same SPEF and the SDC as it applies, and
+routes the edits, one mode at a time; every mode is then timed at FF and
+SS again on a new extraction (``reports/eco.tsv``). The 2 ps cover the
+layout tool's timer against sign-off's on the same parasitics (0.002 ps
+at ``reg_addr[2]``) and the routes of the edits. On the top of release
+1.2.2 it upsized the hold buffers of ``reg_addr[2]``, ``reg_addr[1]`` and
+``reg_req`` (-0.17, +0.22 and +0.34 ps); hold at FF is then +3.1 ps, and
+the worst setup at 833 ps +17.3 ps at the register port, against +20.1 ps
+at ``hd0_ready`` before (run record g06). The bank had no hold end under
+2 ps, and its layout stayed as it was.
+
 The two levels meet at the bank inputs through the budget views above, so
 neither level's hold margin enters the other's. 1.0.1 gave the top 25 ps of
 extra hold uncertainty at the bank clock pins instead, sized on the bank's

@@ -96,3 +96,5 @@ g05a,pb_top,signoff,sign-off --record (all modes and corners),0.188,0.000,0.004,
 g05a,pb_top_1200,signoff,sign-off --record at 833 ps,0.021,0.000,0.004,,0,7492,58588,g05_unseen_checks.rst
 g05b,pb_top_1200,signoff failed,sign-off --record at 833 ps,0.022,0.000,-0.002,,0,7534,58090,g05_unseen_checks.rst
 g05c,pb_top_1200,signoff failed,sign-off --only slack at 833 ps,0.020,0.000,-0.000,,,,,g05_unseen_checks.rst
+g06,pb_top_1200,signoff,sign-off --record at 833 ps,0.017,0.000,0.003,,0,7609,59019,g06_routed_eco.rst
+g06,pb_top,signoff,sign-off --record (all modes and corners),0.184,0.000,0.003,,0,7609,59019,g06_routed_eco.rst
