@@ -98,7 +98,7 @@ g05b,pb_top_1200,signoff failed,sign-off --record at 833 ps,0.022,0.000,-0.002,,
 g05c,pb_top_1200,signoff failed,sign-off --only slack at 833 ps,0.020,0.000,-0.000,,,,,g05_unseen_checks.rst
 g06,pb_top_1200,signoff,sign-off --record at 833 ps,0.017,0.000,0.003,,0,7609,59019,g06_routed_eco.rst
 g06,pb_top,signoff,sign-off --record (all modes and corners),0.184,0.000,0.003,,0,7609,59019,g06_routed_eco.rst
-s12,pb_bank,signoff,sign-off --release (make signoff on a clean clone),0.030,0.000,0.005,,0,3117,18199,s12_release.rst
-s12,pb_bank_1200,signoff,sign-off --release at 833 ps,0.013,0.000,0.005,,0,3117,18199,s12_release.rst
+s12,pb_bank,signoff,sign-off --release (make signoff on a clean clone),0.030,0.000,0.005,,0,3013,18199,s12_release.rst
+s12,pb_bank_1200,signoff,sign-off --release at 833 ps,0.013,0.000,0.005,,0,3013,18199,s12_release.rst
 s12,pb_top,signoff,sign-off --release (make signoff on a clean clone),0.184,0.000,0.003,,0,7609,59019,s12_release.rst
 s12,pb_top_1200,signoff,sign-off --release at 833 ps,0.017,0.000,0.003,,0,7609,59019,s12_release.rst
