@@ -685,7 +685,7 @@ within a gate those on one leaf of the tree, so that 6,564 of the top's
 (run record h01).
 
 In shift ``scan_en`` is high, ``clk`` runs at 200 MHz and ``sens_clk`` at
-its 50 MHz, so one load of the longest chain takes 890 cycles (4.45 us).
+its 50 MHz, so one load of the longest chain takes 979 cycles (4.895 us).
 Chain 40 needs ``sens_clk`` running during shift. ``scan_en`` is held by
 case analysis in both SDCs (0 in the functional mode, 1 in shift) and is not
 timed, so the tester changes it only while the clocks are stopped, or the

@@ -183,7 +183,8 @@ Handle format
      - 31:16
      - zero in handles, ignored in requests
 
-A fragment never wraps: ``slot + count`` is at most 7.
+A fragment never wraps: ``slot + count`` is at most 7. A request whose
+``slot + count`` is above 7 is a bad handle.
 
 Write ports
 -----------
@@ -211,14 +212,16 @@ The handle of a beat taken in cycle 0 is offered on ``hdN_handle`` in cycle 5
 at the earliest, and it is offered only once its data is stored. Each handle
 port has a queue of 16 handles. While ``hdN_ready`` is low the handle is held,
 the queue fills, and ``wrN_ready`` falls before any handle could be lost. A
-handle stays offered, unchanged, until it is taken.
+full queue holds only its own port's ready low. A handle stays offered,
+unchanged, until it is taken.
 
 Read request ports
 ------------------
 
-A request is taken when ``rqN_valid`` and ``rqN_ready`` are both high. Its
-beat appears on ``rdN_data`` with ``rdN_valid`` in cycle 7, or in cycle 8
-when it was held (below). A read beat is never later than cycle 8.
+A request is taken when ``rqN_valid`` and ``rqN_ready`` are both high. A
+request that is not taken may be withdrawn or changed. Its beat appears on
+``rdN_data`` with ``rdN_valid`` in cycle 7, or in cycle 8 when it was held
+(below). A read beat is never later than cycle 8.
 
 The two requests of one cycle should name different banks. When both name the
 same bank, port 0's request goes ahead and port 1's is held for one cycle, so
@@ -260,23 +263,26 @@ inverted, and it counts as a read parity error when it is read.
 
 A read that finds any slot of its handle not live (a handle read twice, never
 issued and naming a slot not live, or issued before ``rst_n``) changes no
-state. It returns a beat with
-data, sop, eop and mty zero and all 32 parity bits set, and it counts a bad
-handle. A row is freed when its last live slot is read, unless it is one of
-the bank's four open rows, which stay open, empty or not, until a write
-closes them. After the buffer drains, every row of a bank is either free or
-open with no live slot, and each can take new fragments.
+state. It returns a beat with data, sop, eop and mty zero and all 32 parity
+bits set, and it counts a bad handle. A row is freed when its last live slot
+is read, unless it is one of the bank's four open rows, which stay open, empty
+or not, until a write closes them. After the buffer drains, every row of a
+bank is either free or open with no live slot, and each can take new
+fragments.
 
 A never-issued handle whose slots are all live, part of one fragment or
-spanning two, passes the check: it returns those slots as a good beat and
-clears them, and the owners' later reads are bad handles. The live-slot check
-catches a stale handle only while its slots have not been reused. After a reset the same row and slot are handed out again, and an old
-handle that equals a new one reads the new beat. The queue manager must
-therefore discard every handle that it took before the cycle that starts at
-edge F+2 of a reset (see `Resets`_), and read each handle exactly once. A
-handle taken in the cycle of edge E still names a row that the reset frees.
+spanning two, passes the check: it returns those slots as a good beat (its
+sop, eop and mty are not specified) and clears them, and the owners' later
+reads are bad handles. Slots of a fragment that such a read leaves stay live
+until ``rst_n``, so their row is not freed. The live-slot check catches a
+stale handle only while its slots have not been reused. After a reset the same
+row and slot are handed out again, and an old handle that equals a new one
+reads the new beat. The queue manager must therefore discard every handle that
+it took before the cycle that starts at edge F+2 of a reset (see `Resets`_),
+and read each handle exactly once. A handle taken in the cycle of edge E still
+names a row that the reset frees.
 
-A read of a handle that the block has not yet offered on its handle port is
+A read that names a slot of a write whose handle has not yet been offered is
 not allowed: its outcome is undefined.
 
 Registers
@@ -312,12 +318,15 @@ have no effect. Each access is acknowledged.
    * - 0x02
      - ``ELIGIBLE``
      - RO
-     - bit *b* set while bank *b* is eligible
+     - bit *b* set while bank *b* is eligible, as the bank operations of the
+       cycle before ``reg_req`` left them (a bank that the build lacks reads 0)
    * - 0x08 to 0x0F
      - ``FREE_ROWS0`` to ``FREE_ROWS7``
      - RO
-     - bits 8:0 free rows of bank 0 to 7 (256 after reset; a row held open
-       with no live slot is not counted, so a drained bank reads 252 to 256)
+     - bits 8:0 free rows of bank 0 to 7, as the bank operations of the cycle
+       before ``reg_req`` left them (256 after reset; a row held open with no
+       live slot is not counted, so a drained bank reads 252 to 256; a bank
+       that the build lacks reads 0)
    * - 0x10
      - ``WR0_BEATS``
      - RW1C
@@ -377,9 +386,9 @@ side synchronizes the flag and loads the held codes on each flag change. The
 
 ``SENSOR`` bit 31 is clear after ``rst_n`` until the first copy after it, and
 clear during ``sens_rst_n`` and until the first copy after it. The first copy
-after ``sens_rst_n`` comes sixteen ``sens_clk`` cycles after the reset ends and
-holds the codes captured in the cycle before it. The codes in a register read
-are always one copy, never a mix of two.
+after ``sens_rst_n`` is made on the sixteenth ``sens_clk`` edge that samples
+``sens_rst_n`` high and holds the codes captured in the cycle before it. The
+codes in a register read are always one copy, never a mix of two.
 
 Resets
 ------

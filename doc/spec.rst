@@ -574,7 +574,7 @@ every input arrives at least 50.9 ps after the mean arrival at FF.
 A bank's timing view asks of each input only what the bank's own wire needs,
 which is less than the budget wherever that wire is short. The top's layout
 flow therefore reads a copy of the view whose input checks are the budgets
-(``scripts/budget_view.py``): setup at 200 ps (``bw_valid`` 300 ps) and hold
+(``scripts/budget_view.py``): setup at 183 ps (``bw_valid`` 433 ps) and hold
 at 30 ps from the bank's mean clock arrival, which the bank's abstract stage
 writes for each corner. Sign-off and the hand-off keep the bank's own views.
 Held to those alone, the top took 807 ps of an input's 800 ps and delivered
