@@ -222,6 +222,29 @@ equivalence: gplace
 	} > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee eqcheck.log
 
+# Equivalence of this build's synthesized netlist with another build's
+# (OTHER_SYNTH, such as a release's), register by register with every clock
+# of the design file, to show that a change of the RTL leaves the netlist as
+# it was. The MD5 of both files goes in the folder beside the report. It
+# takes the netlist as it stands and runs no stage.
+OTHER_SYNTH ?=
+SYNTH_EQUIV_DIR := $(BUILD)/synth_equivalence
+SYNTH_CLOCKS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
+
+.PHONY: synth-equivalence
+synth-equivalence:
+	@test -s "$(OTHER_SYNTH)" || { echo "synth-equivalence: OTHER_SYNTH names no netlist: '$(OTHER_SYNTH)'"; exit 1; }
+	@test -n "$(SYNTH_CLOCKS)" || { echo "synth-equivalence: no clock in $(DESIGN_JSON)"; exit 1; }
+	@test -s $(RESULTS)/1_2_yosys.v || { echo "synth-equivalence: no synthesized netlist in $(RESULTS)"; exit 1; }
+	rm -rf $(SYNTH_EQUIV_DIR)
+	mkdir -p $(SYNTH_EQUIV_DIR)/in
+	cp $(OTHER_SYNTH) $(SYNTH_EQUIV_DIR)/in/golden.v
+	cp $(RESULTS)/1_2_yosys.v $(SYNTH_EQUIV_DIR)/in/candidate.v
+	cd "$$(realpath $(SYNTH_EQUIV_DIR))" && md5sum in/golden.v in/candidate.v | tee md5.txt && \
+	  $(EQUIV_TOOL) in/golden.v in/candidate.v --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIBS)) --paired \
+	    $(addprefix --clock ,$(SYNTH_CLOCKS)) --threads $(NUM_CORES) --wall 3600 --report report.json --log eqcheck.log \
+	    > run.log 2>&1; status=$$?; tail -n 5 run.log; echo "eqcheck exit $$status"; exit $$status
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
