@@ -52,6 +52,7 @@ export KIT_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/port_runs.mk
 include tools/scan_shift.mk
 include tools/flat_timing.mk
 include tools/mutant_runs.mk
@@ -480,13 +481,14 @@ coupling-bound-session:
 # pb_bank and pb_top, 1.2 GHz under pb_bank_1200 and pb_top_1200) and their
 # early checks (the bank on its placed DEF, the top on its synthesized
 # netlist), the bank
-# through global placement with its floorplan and constraint checks, and
-# equivalence of the netlist placed there with the RTL.
+# through global placement with its floorplan and constraint checks,
+# equivalence of the netlist placed there with the RTL, and the benches of
+# other bank counts and of scan shift.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-signoff ci-early ci-flow ci-equivalence
-ci: ci-signoff ci-early ci-flow ci-equivalence
+ci: ci-signoff ci-early ci-flow ci-equivalence port-runs
 
 SIGNOFF_CONFIGS := pb_bank pb_top pb_bank_1200 pb_top_1200
 
@@ -523,7 +525,7 @@ ci-equivalence:
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CHECKS := LEVEL=pb_bank/check-floorplan LEVEL=pb_top/check-floorplan \
   LEVEL=pb_bank/check-targets LEVEL=pb_top/check-targets LEVEL=pb_bank/cell-kinds LEVEL=pb_top/cell-kinds \
-  scan-shift scan-paths flat-timing reset-check power-corners sensor-timing grid-currents coupling-bound
+  scan-shift scan-paths flat-timing reset-check port-runs power-corners sensor-timing grid-currents coupling-bound
 
 .PHONY: signoff signoff-checks
 signoff:
