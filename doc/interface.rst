@@ -264,11 +264,11 @@ inverted, and it counts as a read parity error when it is read.
 A read that finds any slot of its handle not live (a handle read twice, never
 issued and naming a slot not live, or issued before ``rst_n``) changes no
 state. It returns a beat with data, sop, eop and mty zero and all 32 parity
-bits set, and it counts a bad handle. A row is freed when its last live slot
-is read, unless it is one of the bank's four open rows, which stay open, empty
-or not, until a write closes them. After the buffer drains, every row of a
-bank is either free or open with no live slot, and each can take new
-fragments.
+bits set, and it counts a bad handle. A request naming a bank that the build
+lacks is a bad handle. A row is freed when its last live slot is read, unless
+it is one of the bank's four open rows, which stay open, empty or not, until a
+write closes them. After the buffer drains, every row of a bank is either free
+or open with no live slot, and each can take new fragments.
 
 A never-issued handle whose slots are all live, part of one fragment or
 spanning two, passes the check: it returns those slots as a good beat (its

@@ -19,6 +19,14 @@ Parameters
    * - ``NUM_BANKS``
      - 8
      - banks in ``pb_top``, 6 to 8 allowed
+   * - ``RD0_SPLIT``
+     - 3
+     - first bank of read port 0's east chain (1 to ``NUM_BANKS`` - 1),
+       3/8 of ``NUM_BANKS`` rounded by default
+   * - ``RD1_SPLIT``
+     - 6
+     - first bank of read port 1's east chain (1 to ``NUM_BANKS`` - 1),
+       3/4 of ``NUM_BANKS`` rounded by default
    * - rows
      - 256
      - rows of a bank, 128 bytes each
@@ -273,7 +281,11 @@ Egress crossbar
 Each read port's bus is an AND-OR chain in two halves, the banks west of the
 port and those east of it, each ending in its own register beside the port.
 Every bank's beat passes exactly one crossbar register, and the read port
-register ORs the two halves.
+register ORs the two halves. The east half starts at bank ``RD0_SPLIT`` or
+``RD1_SPLIT``, and each half must hold a bank, so elaboration stops on a
+split outside 1 to ``NUM_BANKS`` - 1. A request for a bank that the build
+lacks reaches no bank: a flag that runs beside the read valid gives its
+bad-handle beat at the read port register.
 
 Sensor crossing
 ~~~~~~~~~~~~~~~

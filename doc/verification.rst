@@ -46,6 +46,28 @@ The four-state reset check (``tb/reset_check_tb.sv``, ``make reset-check``)
 starts the top from unknown values and checks that no control output is
 unknown once ``rst_n`` has been applied for its minimum length.
 
+Other bank counts and scan shift
+--------------------------------
+
+Sign-off's bench may not set a parameter, so two benches run beside it
+(``make port-runs``, in Verilator with assertions on and in the four-state
+simulator). ``tb/pb_builds_tb.sv`` builds the top with 6, 7 and 8 banks. It
+fills every bank, reads each bank alone on each read port and in pairs on
+both ports, and sends requests naming every bank that the build lacks, alone
+and beside a read of another bank. Every beat is compared with the rebuild
+rules, and the counters are read at the end. ``tb/pb_shift_tb.sv`` runs
+checked traffic on the eight-bank top, stops every valid with beats still
+stored, shifts for 300 cycles at 200 MHz with random scan inputs, applies the
+power-up reset and runs checked traffic again, with the design's assertions
+on from the first reset to the end.
+
+Shift loads every gated register, and the allocator's row masks, for
+example, no longer agree afterwards. The design's assertions are therefore
+off from a cycle with ``scan_en`` high until ``rst_n`` has been low in a
+cycle without it. The write taps and crossbar links, which synthesis keeps
+as units, keep the ``rst_n`` pin as their enable. Their checks read only
+selects from registers without a clock gate, which shift does not disturb.
+
 Counter carries
 ---------------
 

@@ -34,6 +34,15 @@ module pb_bank (
     reset_n <= rst_n;
   end
 
+  // Shift loads every gated register and breaks the allocator's invariants,
+  // so its checks stay off from a cycle with scan_en high until rst_n has
+  // been low in a cycle without it. The flag feeds only the checks.
+  logic shift_seen;
+
+  always_ff @(posedge clk) begin
+    shift_seen <= scan_en | (shift_seen & rst_n);
+  end
+
   // Write input register
   logic         write_valid;
   logic [1:0]   write_len;
@@ -105,7 +114,7 @@ module pb_bank (
   bank_alloc u_alloc (
     .clk           (clk),
     .reset_n       (reset_n),
-    .check_enable  (reset_n & rst_n),
+    .check_enable  (reset_n & rst_n & ~scan_en & ~shift_seen),
     .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_len     (write_len),

@@ -12,13 +12,14 @@
 // cleared during reset.
 module pb_egress_xbar #(
   parameter int NUM_BANKS = 8,
-  parameter int RD0_SPLIT = 3,
-  parameter int RD1_SPLIT = 6
+  parameter int RD0_SPLIT = (3 * NUM_BANKS + 4) / 8,
+  parameter int RD1_SPLIT = (3 * NUM_BANKS + 2) / 4
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic [NUM_BANKS-1:0]          bank_reset_n,
   input  logic                          check_enable,
+  input  logic                          link_check_enable,
   input  logic                          scan_en,
 
   input  logic [1:0]                    issue_valid,
@@ -44,6 +45,9 @@ module pb_egress_xbar #(
     logic         parity_error;
     logic [551:0] data;
   } beat_t;
+
+  // Bad-handle beat: data, sop, eop and mty zero, every parity bit set
+  localparam beat_t ABSENT_BEAT = '{bad_handle: 1'b1, parity_error: 1'b0, data: {8'd0, 32'hffff_ffff, 512'd0}};
 
   // Bank beats with their flags
   beat_t [NUM_BANKS-1:0] bank_beat;
@@ -91,7 +95,7 @@ module pb_egress_xbar #(
       pb_xbar_link u_link (
         .clk          (clk),
         .rst_n        (bank_reset_n[bank]),
-        .check_enable (check_enable),
+        .check_enable (link_check_enable),
         .request      (issue_select[bank][port]),
         .bank_beat    (bank_beat[bank]),
         .chain_in     (link_in),
@@ -114,6 +118,26 @@ module pb_egress_xbar #(
 
     always_ff @(posedge clk) begin
       east_stage <= {east_stage[1:0], int'(issue_bank[port]) >= EAST_FIRST};
+    end
+
+    // A request for a bank that the build lacks reaches no bank, so its
+    // bad-handle beat is made here, in step with the valid
+    logic absent;
+
+    if (NUM_BANKS < 8) begin : g_absent
+      logic [3:0] absent_stage;
+
+      always_ff @(posedge clk) begin
+        if (!out_reset_n) begin
+          absent_stage <= 4'd0;
+        end else begin
+          absent_stage <= {absent_stage[2:0], issue_valid[port] && int'(issue_bank[port]) >= NUM_BANKS};
+        end
+      end
+
+      assign absent = absent_stage[3];
+    end else begin : g_present
+      assign absent = 1'b0;
     end
 
     // Crossbar registers
@@ -191,7 +215,7 @@ module pb_egress_xbar #(
     );
 
     always_ff @(posedge out_clk) begin
-      out_beat <= west_beat | east_beat;
+      out_beat <= west_beat | east_beat | (absent ? ABSENT_BEAT : '0);
     end
 
     // Counter events, registered beside the port and counted a cycle after

@@ -2,11 +2,12 @@
 module pb_top #(
   parameter int NUM_BANKS = 8,
   // First bank east of each read port's pins. The south-edge pins are spread
-  // evenly in the neighbour's order, which puts rd0 over banks 2 and 3 and rd1
-  // over banks 5 and 6, so each chain takes the banks on its side of the
-  // middle of the port. Each half needs at least one bank.
-  parameter int RD0_SPLIT = 3,
-  parameter int RD1_SPLIT = 6
+  // evenly in the neighbour's order, which puts the middle of rd0 at 3/8 of
+  // the bank row and that of rd1 at 3/4 (over banks 2 and 3, and 5 and 6, of
+  // eight), so each chain takes the banks on its side of the middle of the
+  // port. Each half must hold at least one bank.
+  parameter int RD0_SPLIT = (3 * NUM_BANKS + 4) / 8,
+  parameter int RD1_SPLIT = (3 * NUM_BANKS + 2) / 4
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -53,6 +54,15 @@ module pb_top #(
 
   localparam int QUEUE_DEPTH = 16;
 
+  // Parameter checks
+  if (RD0_SPLIT < 1 || RD0_SPLIT > NUM_BANKS - 1) begin : g_rd0_split_check
+    $fatal(1, "RD0_SPLIT must lie between 1 and NUM_BANKS - 1");
+  end
+
+  if (RD1_SPLIT < 1 || RD1_SPLIT > NUM_BANKS - 1) begin : g_rd1_split_check
+    $fatal(1, "RD1_SPLIT must lie between 1 and NUM_BANKS - 1");
+  end
+
   // Reset pipeline. rst_n is registered beside its pin and again beside each
   // group of loads, because no single cycle can carry it across the die. The
   // registered resets are unknown for the first edges after power-up, so the
@@ -63,6 +73,22 @@ module pb_top #(
   always_ff @(posedge clk) begin
     reset_pin_n <= rst_n;
   end
+
+  // Shift loads every gated register and breaks the units' invariants, so
+  // their checks stay off from a cycle with scan_en high until rst_n has
+  // been low in a cycle without it. The flag feeds only the checks. The write
+  // taps and crossbar links are kept as units by synthesis, which would keep
+  // a flag on their check ports in the netlist, so they take the pin itself.
+  // Their registers have no clock gate, so shift leaves what they check
+  // intact.
+  logic shift_seen;
+  logic check_enable;
+
+  always_ff @(posedge clk) begin
+    shift_seen <= scan_en | (shift_seen & rst_n);
+  end
+
+  assign check_enable = rst_n & ~scan_en & ~shift_seen;
 
   // Bank ports
   logic [NUM_BANKS-1:0]            bw_valid;
@@ -98,7 +124,7 @@ module pb_top #(
   ) u_ingress0 (
     .clk           (clk),
     .rst_n         (reset_pin_n),
-    .check_enable  (rst_n),
+    .check_enable  (check_enable),
     .scan_en       (scan_en),
     .wr_valid      (wr0_valid),
     .wr_ready      (wr0_ready),
@@ -119,7 +145,7 @@ module pb_top #(
   ) u_ingress1 (
     .clk           (clk),
     .rst_n         (reset_pin_n),
-    .check_enable  (rst_n),
+    .check_enable  (check_enable),
     .scan_en       (scan_en),
     .wr_valid      (wr1_valid),
     .wr_ready      (wr1_ready),
@@ -141,7 +167,7 @@ module pb_top #(
 
   pb_steer #(.NUM_BANKS(NUM_BANKS)) u_steer (
     .clk            (clk),
-    .check_enable   (rst_n),
+    .check_enable   (check_enable),
     .bank_eligible  (bs_eligible),
     .bank_free_rows (bs_free_rows),
     .write_taken    (write_taken),
@@ -171,7 +197,7 @@ module pb_top #(
   ) u_handle_return (
     .clk           (clk),
     .rst_n         (reset_pin_n),
-    .check_enable  (rst_n),
+    .check_enable  (check_enable),
     .write_choice  (write_choice),
     .beat_len      (beat_len),
     .handle_popped (handle_popped),
@@ -195,7 +221,7 @@ module pb_top #(
   pb_read_issue #(.NUM_BANKS(NUM_BANKS)) u_read_issue (
     .clk          (clk),
     .rst_n        (reset_pin_n),
-    .check_enable (rst_n),
+    .check_enable (check_enable),
     .rq0_valid    (rq0_valid),
     .rq0_handle   (rq0_handle),
     .rq0_ready    (rq0_ready),
@@ -226,7 +252,8 @@ module pb_top #(
     .clk                   (clk),
     .rst_n                 (reset_pin_n),
     .bank_reset_n          (bank_reset_n),
-    .check_enable          (rst_n),
+    .check_enable          (check_enable),
+    .link_check_enable     (rst_n),
     .scan_en               (scan_en),
     .issue_valid           (issue_valid),
     .issue_bank            (issue_bank),
@@ -336,7 +363,7 @@ module pb_top #(
   assign scan_out[4*NUM_BANKS +: 9]   = 9'd0;
 
   // A bank never takes a read and a write in one cycle
-  a_bank_read_or_write: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bank_read_or_write: assert property (@(posedge clk) disable iff (!check_enable)
     (bw_valid & br_valid) == '0);
 
 endmodule
