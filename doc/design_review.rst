@@ -503,3 +503,47 @@ record g05.
        sign-off passes); the extraction now declares '|'.
      - ``reports/eco.tsv`` of each level; the slack check of ``pb_top`` and
        ``pb_top_1200`` (g06)
+
+Release 1.2.3 mends three defects found at the ports (PR1 to PR3). None of
+them changes the eight-bank netlist: both levels synthesize to the netlists
+of 1.2.2 byte for byte, and ``make synth-equivalence`` proves each equal to
+1.2.2's register by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR1
+     - A top built with six banks read wrong beats on ``rd1`` from banks 0
+       to 4. ``RD1_SPLIT`` stayed 6, so read port 1's east half held no
+       bank, its register loaded past the end of the chain, and the west
+       chain ended at a link that nothing read.
+     - serious
+     - Both splits default to 3/8 and 3/4 of ``NUM_BANKS``, rounded (3 and
+       6 for eight banks), and elaboration stops on a split outside 1 to
+       ``NUM_BANKS`` - 1. The specification's Parameters table names both.
+     - ``make port-runs`` (``pb_builds_tb`` with 6, 7 and 8 banks)
+   * - PR2
+     - A request naming a bank that the build lacks reached no bank and
+       returned a zero beat with even parity, and ``BAD_HANDLES`` did not
+       count it.
+     - serious
+     - A flag beside the read valid, built only below eight banks, gives
+       the bad-handle beat at the read port register, which counts it.
+     - ``make port-runs`` (requests naming banks 6 and 7)
+   * - PR3
+     - In shift every clock gate is open and gated registers load their
+       next values, so the allocator's assertion stopped an RTL simulation
+       of shift, and again between shift and the next ``rst_n``.
+     - minor
+     - The units' check enable is low from a cycle with ``scan_en`` high
+       until ``rst_n`` has been low in a cycle without it. The write taps
+       and crossbar links keep the ``rst_n`` pin as theirs, since synthesis
+       keeps them as units and a flag on their ports would stay in the
+       netlist, and their checks read only selects from ungated registers.
+     - ``make port-runs`` (``pb_shift_tb``, assertions on)
