@@ -102,3 +102,7 @@ s12,pb_bank,signoff,sign-off --release (make signoff on a clean clone),0.030,0.0
 s12,pb_bank_1200,signoff,sign-off --release at 833 ps,0.013,0.000,0.005,,0,3013,18199,s12_release.rst
 s12,pb_top,signoff,sign-off --release (make signoff on a clean clone),0.184,0.000,0.003,,0,7609,59019,s12_release.rst
 s12,pb_top_1200,signoff,sign-off --release at 833 ps,0.017,0.000,0.003,,0,7609,59019,s12_release.rst
+s13,pb_bank,signoff,sign-off --release (make signoff on a clean clone),0.030,0.000,0.005,,0,3013,18199,s13_release.rst
+s13,pb_bank_1200,signoff,sign-off --release at 833 ps,0.013,0.000,0.005,,0,3013,18199,s13_release.rst
+s13,pb_top,signoff,sign-off --release (make signoff on a clean clone),0.184,0.000,0.003,,0,7609,59019,s13_release.rst
+s13,pb_top_1200,signoff,sign-off --release at 833 ps,0.017,0.000,0.003,,0,7609,59019,s13_release.rst
