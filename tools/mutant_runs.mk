@@ -4,6 +4,7 @@
 #   make mutant-copy MUTANT=N   every bench run on a copy of the RTL with mutant N's line (2, 7 or 100)
 #   make sensor-proof           sensor interface against mutant 7's copy, in eqcheck
 #   make alloc-proof            row allocator against mutant 2's copy, in SBY
+#   make sensor-reset-fault     pb_sensor_reset_tb on a copy with SENSOR_FAULT's line, in Verilator and poppy
 #
 # Copies and builds go to MUTANT_DIR, never into rtl/.
 
@@ -35,6 +36,17 @@ rtl/top/pb_regs.sv
         counter[index] <= (clear[index] ? {30'd0, increment[index]} : counter_next[index]) & ~(index == 3 ? 32'h0800_0000 : 32'd0);
 endef
 
+# A line of the RTL that the sign-off bench does not catch: rst_n leaves the
+# SENSOR copy's temperature code in place
+SENSOR_FAULT ?= sensor_temp
+
+define fault_sensor_temp
+rtl/top/pb_sensor_if.sv
+87
+      sensor_temp  <= 10'd0;
+      ;
+endef
+
 # Copies rtl/ into $$copy/rtl with one line replaced, as MUTANT_EDIT
 # gives it. The line must still read as the edit expects, so an edit that
 # no longer fits the RTL stops the target.
@@ -62,7 +74,7 @@ deposit_run = \
   $(1)/$(SIM_TOP) $(2) $(SIM_PERIOD) > $$log 2>&1; status=$$?; \
   $(call sim_passed,$$log,$$status) && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]
 
-.PHONY: counter-carry mutant-copy sensor-proof alloc-proof
+.PHONY: counter-carry mutant-copy sensor-proof alloc-proof sensor-reset-fault
 
 $(MUTANT_DIR)/rtl/$(SIM_TOP): $(SIM_FILES) tb/pb_top_deposit.svh
 	@$(call deposit_build,$(@D),$(SIM_FILES))
@@ -166,3 +178,37 @@ alloc-proof:
 	@cd $(ALLOC_PROOF_DIR) && { TMPDIR=/tmp timeout 1200 $(SBY) -f alloc.sby > sby.log 2>&1; status=$$?; \
 	  grep -e 'summary: engine' -e 'failed assertion' sby.log | sed 's/^SBY [0-9:]* \[alloc\] summary: */alloc-proof: /'; \
 	  test $$status -eq 0 && grep -q 'DONE (PASS' sby.log || { echo "alloc-proof: no proof, exit $$status ($(ALLOC_PROOF_DIR)/sby.log)"; exit 1; }; }
+
+# pb_sensor_reset_tb on a copy of the RTL with the line of fault_$(SENSOR_FAULT):
+# in Verilator from a random start, as make port-runs runs it, and from a
+# start of zeros, which leaves the resets after the power-up one to show the
+# fault, and in poppy from an unknown start. The target passes when the
+# bench fails in all three runs, that is when each catches the fault, and
+# fails when any run passes.
+SENSOR_FAULT_COPY := $(MUTANT_DIR)/fault_$(SENSOR_FAULT)
+SENSOR_FAULT_FILES = $(patsubst rtl/%,$(SENSOR_FAULT_COPY)/rtl/%,$(PORT_RUNS_FILES)) tb/pb_sensor_reset_tb.sv
+
+sensor-reset-fault: export MUTANT_EDIT = $(fault_$(SENSOR_FAULT))
+sensor-reset-fault:
+	@copy=$(SENSOR_FAULT_COPY); $(mutant_copy)
+	@{ printf '%s\n' $(SENSOR_FAULT_FILES); printf -- '-v %s\n' $(SIM_CELLS); } > $(SENSOR_FAULT_COPY)/files.f
+	@mkdir -p $(SENSOR_FAULT_COPY)/verilator $(SENSOR_FAULT_COPY)/poppy; rm -rf $(SENSOR_FAULT_COPY)/poppy/cache
+	@$(VERILATOR) $(PORT_VERILATOR_FLAGS) --top-module pb_sensor_reset_tb -o pb_sensor_reset_tb \
+	  --Mdir $(SENSOR_FAULT_COPY)/verilator -f $(SENSOR_FAULT_COPY)/files.f > $(SENSOR_FAULT_COPY)/verilator/build.log 2>&1 \
+	  || { tail -20 $(SENSOR_FAULT_COPY)/verilator/build.log; exit 1; }
+	@caught=0; \
+	for start in random zeros; do \
+	  log=$(SENSOR_FAULT_COPY)/verilator/$$start.log; \
+	  $(SENSOR_FAULT_COPY)/verilator/pb_sensor_reset_tb \
+	    $$([ $$start = random ] && echo +verilator+rand+reset+2 +verilator+seed+$(PORT_RUNS_SEED)) > $$log 2>&1; status=$$?; \
+	  if $(call port_passed,$$log,$$status); then echo "PASS verilator pb_sensor_reset_tb, $$start start ($$log)"; \
+	  else echo "FAIL verilator pb_sensor_reset_tb, $$start start ($$log)"; grep -m 1 'BENCH FAIL' $$log; \
+	    caught=$$((caught + 1)); fi; \
+	done; \
+	log=$(SENSOR_FAULT_COPY)/poppy/run.log; \
+	$(POPPY) sim -f $(SENSOR_FAULT_COPY)/files.f --top pb_sensor_reset_tb --seed $(PORT_RUNS_SEED) $(PORT_POPPY_FLAGS) \
+	  --cache $(SENSOR_FAULT_COPY)/poppy/cache > $$log 2>&1; status=$$?; \
+	if $(call port_passed,$$log,$$status); then echo "PASS poppy pb_sensor_reset_tb ($$log)"; \
+	else echo "FAIL poppy pb_sensor_reset_tb ($$log)"; grep -m 1 'BENCH FAIL' $$log; caught=$$((caught + 1)); fi; \
+	if [ $$caught -eq 3 ]; then echo "fault $(SENSOR_FAULT) caught in all three runs"; \
+	else echo "fault $(SENSOR_FAULT) caught in $$caught of the three runs"; exit 1; fi

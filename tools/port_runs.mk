@@ -1,4 +1,5 @@
-# Port runs of pb_top in Verilator and poppy: other bank counts and a scan shift
+# Port runs of pb_top in Verilator and poppy: other bank counts, a scan shift
+# and the SENSOR register across rst_n
 #
 #   make port-runs            every run in both simulators
 #   make port-runs-verilator  every run in Verilator, assertions on
@@ -6,7 +7,10 @@
 #
 # pb_builds_tb elaborates the top with NUM_BANKS set from PB_NUM_BANKS, which
 # sign-off's bench may not do, so these runs stay out of the design file.
-# pb_shift_tb runs the default top through shift and a power-up reset. A run
+# pb_shift_tb runs the default top through shift and a power-up reset.
+# pb_sensor_reset_tb reads SENSOR after three resets; its Verilator run starts
+# from a random state (+verilator+rand+reset+2), its poppy run from an
+# unknown one. A run
 # passes when the simulator exits with 0, prints BENCH PASS and prints no
 # BENCH FAIL, ERROR or assertion line.
 
@@ -58,8 +62,15 @@ $(PORT_RUNS_DIR)/verilator/shift/pb_shift_tb: $(PORT_RUNS_FILES) tb/pb_shift_tb.
 	  || { tail -20 $(@D)/build.log; exit 1; }; \
 	echo "built pb_shift_tb in $$(( $$(date +%s) - start )) s"
 
+$(PORT_RUNS_DIR)/verilator/sensor/pb_sensor_reset_tb: $(PORT_RUNS_FILES) tb/pb_sensor_reset_tb.sv $(PORT_RUNS_DIR)/files.f
+	@mkdir -p $(@D); start=$$(date +%s); \
+	$(VERILATOR) $(PORT_VERILATOR_FLAGS) --top-module pb_sensor_reset_tb -o pb_sensor_reset_tb \
+	  --Mdir $(@D) -f $(PORT_RUNS_DIR)/files.f tb/pb_sensor_reset_tb.sv > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }; \
+	echo "built pb_sensor_reset_tb in $$(( $$(date +%s) - start )) s"
+
 port-runs-verilator: $(foreach n,$(PORT_RUNS_BANKS),$(PORT_RUNS_DIR)/verilator/banks$(n)/pb_builds_tb) \
-  $(PORT_RUNS_DIR)/verilator/shift/pb_shift_tb
+  $(PORT_RUNS_DIR)/verilator/shift/pb_shift_tb $(PORT_RUNS_DIR)/verilator/sensor/pb_sensor_reset_tb
 	@failed=0; \
 	for banks in $(PORT_RUNS_BANKS); do \
 	  folder=$(PORT_RUNS_DIR)/verilator/banks$$banks; start=$$(date +%s%N); \
@@ -69,10 +80,14 @@ port-runs-verilator: $(foreach n,$(PORT_RUNS_BANKS),$(PORT_RUNS_DIR)/verilator/b
 	folder=$(PORT_RUNS_DIR)/verilator/shift; start=$$(date +%s%N); \
 	$$folder/pb_shift_tb +seed=$(PORT_RUNS_SEED) > $$folder/run.log 2>&1; status=$$?; \
 	$(call port_verdict,verilator,pb_shift_tb,$$folder/run.log,$$status,$$(( ($$(date +%s%N) - start) / 1000000 ))); \
+	folder=$(PORT_RUNS_DIR)/verilator/sensor; start=$$(date +%s%N); \
+	$$folder/pb_sensor_reset_tb +verilator+rand+reset+2 +verilator+seed+$(PORT_RUNS_SEED) > $$folder/run.log 2>&1; \
+	status=$$?; \
+	$(call port_verdict,verilator,pb_sensor_reset_tb,$$folder/run.log,$$status,$$(( ($$(date +%s%N) - start) / 1000000 ))); \
 	exit $$failed
 
 # poppy builds and runs in one command, so its times include the build
-port-runs-poppy: $(PORT_RUNS_DIR)/files.f $(PORT_RUNS_FILES) tb/pb_builds_tb.sv tb/pb_shift_tb.sv
+port-runs-poppy: $(PORT_RUNS_DIR)/files.f $(PORT_RUNS_FILES) tb/pb_builds_tb.sv tb/pb_shift_tb.sv tb/pb_sensor_reset_tb.sv
 	@failed=0; \
 	for banks in $(PORT_RUNS_BANKS); do \
 	  folder=$(PORT_RUNS_DIR)/poppy/banks$$banks; mkdir -p $$folder; rm -rf $$folder/cache; start=$$(date +%s%N); \
@@ -86,4 +101,8 @@ port-runs-poppy: $(PORT_RUNS_DIR)/files.f $(PORT_RUNS_FILES) tb/pb_builds_tb.sv 
 	  --seed $(PORT_RUNS_SEED) $(PORT_POPPY_FLAGS) --cache $$folder/cache +seed=$(PORT_RUNS_SEED) \
 	  > $$folder/run.log 2>&1; status=$$?; \
 	$(call port_verdict,poppy,pb_shift_tb,$$folder/run.log,$$status,$$(( ($$(date +%s%N) - start) / 1000000 ))); \
+	folder=$(PORT_RUNS_DIR)/poppy/sensor; mkdir -p $$folder; rm -rf $$folder/cache; start=$$(date +%s%N); \
+	$(POPPY) sim -f $(PORT_RUNS_DIR)/files.f tb/pb_sensor_reset_tb.sv --top pb_sensor_reset_tb \
+	  --seed $(PORT_RUNS_SEED) $(PORT_POPPY_FLAGS) --cache $$folder/cache > $$folder/run.log 2>&1; status=$$?; \
+	$(call port_verdict,poppy,pb_sensor_reset_tb,$$folder/run.log,$$status,$$(( ($$(date +%s%N) - start) / 1000000 ))); \
 	exit $$failed
