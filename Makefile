@@ -482,13 +482,15 @@ coupling-bound-session:
 # early checks (the bank on its placed DEF, the top on its synthesized
 # netlist), the bank
 # through global placement with its floorplan and constraint checks,
-# equivalence of the netlist placed there with the RTL, and the benches of
-# other bank counts and of scan shift.
+# equivalence of the netlist placed there with the RTL, the benches of
+# other bank counts, of scan shift and of the SENSOR register across rst_n,
+# and that last bench on a copy of the RTL whose rst_n leaves the
+# temperature code in place, which it must fail.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-signoff ci-early ci-flow ci-equivalence
-ci: ci-signoff ci-early ci-flow ci-equivalence port-runs
+ci: ci-signoff ci-early ci-flow ci-equivalence port-runs sensor-reset-fault
 
 SIGNOFF_CONFIGS := pb_bank pb_top pb_bank_1200 pb_top_1200
 

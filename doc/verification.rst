@@ -46,27 +46,54 @@ The four-state reset check (``tb/reset_check_tb.sv``, ``make reset-check``)
 starts the top from unknown values and checks that no control output is
 unknown once ``rst_n`` has been applied for its minimum length.
 
-Other bank counts and scan shift
---------------------------------
+Other bank counts, scan shift and SENSOR across reset
+-----------------------------------------------------
 
-Sign-off's bench may not set a parameter, so two benches run beside it
-(``make port-runs``, in Verilator with assertions on and in the four-state
-simulator). ``tb/pb_builds_tb.sv`` builds the top with 6, 7 and 8 banks. It
-fills every bank, reads each bank alone on each read port and in pairs on
-both ports, and sends requests naming every bank that the build lacks, alone
-and beside a read of another bank. Every beat is compared with the rebuild
-rules, and the counters are read at the end. ``tb/pb_shift_tb.sv`` runs
-checked traffic on the eight-bank top, stops every valid with beats still
-stored, shifts for 300 cycles at 200 MHz with random scan inputs, applies the
-power-up reset and runs checked traffic again, with the design's assertions
-on from the first reset to the end.
+Sign-off's bench may not set a parameter, and its files are locked, so
+three benches run beside it (``make port-runs``, in Verilator with
+assertions on and in the four-state simulator).
 
+``tb/pb_builds_tb.sv`` builds the top with 6, 7 and 8 banks. It fills every
+bank, reads each bank alone on each read port and in pairs on both ports,
+and sends requests naming every bank that the build lacks, alone and beside
+a read of another bank. Every beat is compared with the rebuild rules, and
+the counters are read at the end.
+
+``tb/pb_shift_tb.sv`` runs checked traffic on the eight-bank top, stops
+every valid with beats still stored, shifts for 300 cycles at 200 MHz with
+random scan inputs, applies the power-up reset and runs checked traffic
+again, with the design's assertions on from the first reset to the end.
 Shift loads every gated register, and the allocator's row masks, for
 example, no longer agree afterwards. The design's assertions are therefore
 off from a cycle with ``scan_en`` high until ``rst_n`` has been low in a
 cycle without it. The write taps and crossbar links, which synthesis keeps
 as units, keep the ``rst_n`` pin as their enable. Their checks read only
 selects from registers without a clock gate, which shift does not disturb.
+
+``tb/pb_sensor_reset_tb.sv`` reads ``SENSOR`` every third cycle after three
+resets: the power-up one of both resets, ``rst_n`` alone 20 ns after a
+copy, and ``rst_n`` alone over a copy, each released at least 20 ns after a
+copy. Since ``rst_n`` clears the ``SENSOR`` copy (interface, Resets), every
+read from the release to the next copy must be 00000000, and the first read
+with bit 31 set must hold the codes of the first copy after the release.
+The bench requires at least 40 reads of 0 in each window (``make port-runs``, seed 1, gives 69 to 75)
+and, before each ``rst_n`` alone, a valid read whose temperature and
+voltage codes are both other than 0. Its Verilator run starts from a random
+state (``+verilator+rand+reset+2``), and the four-state run from an unknown
+one.
+
+Sign-off's bench checks the ``SENSOR`` codes only in reads with bit 31 set,
+so a code that ``rst_n`` leaves in place passes all of its runs, and
+``pb_sensor_reset_tb`` is the test of that clear. ``make
+sensor-reset-fault`` (in ``make ci``) runs it on a copy of the RTL in
+``build/mutant_runs`` whose line 87 of ``pb_sensor_if.sv``, the clear of
+``sensor_temp``, is an empty statement: in Verilator from a random start
+and from zeros, and in the four-state simulator. It passes only when all
+three runs fail. The copy reads 00000347 after the power-up reset from the
+random start, 000000db after the ``rst_n`` that follows a copy from zeros,
+and 00000Xxx after the power-up reset in the four-state simulator. With a
+copy whose line still clears the code, all three runs pass and the target
+fails.
 
 Counter carries
 ---------------
@@ -249,6 +276,8 @@ Each check was seen to fail on a wrong input. ``counter_carry`` fails on
 the copy of survivor 100, as above. ``make sensor-proof`` with a copy whose
 line clears the held valid bit instead reports that the designs differ
 (exit code 1). ``make alloc-proof`` with the property narrowed to rows 0 to
-2 fails with a trace of 8 cycles. ``make mutant-copy`` stops when the line
-that it is to change does not read as expected (as with line 95 of
-``pb_regs.sv`` given for line 97).
+2 fails with a trace of 8 cycles. ``pb_sensor_reset_tb`` fails on the copy
+of ``make sensor-reset-fault``, and the target fails on a copy that still
+clears the code, as above. ``make mutant-copy`` stops when the line that it
+is to change does not read as expected (as with line 95 of ``pb_regs.sv``
+given for line 97).
